@@ -1,0 +1,524 @@
+Gooding-MUD specification
+=========================
+
+Gooding-MUD is a soft-output joint detector for two QPSK users that share
+one satellite return carrier. It runs max-log forward-backward detection on
+the joint trellis of the two users and emits four 8-bit log-likelihood
+ratios (LLRs) per symbol. The block is delivered as a flat hard macro,
+``gooding_mud``, closed at 941 ps (1.0625 GHz) on the compute clock at the
+slow corner. Sixteen copies sit on the demodulator die.
+
+The ports, registers and protocols are given in the interface manual
+(``doc/interface.rst``). This document gives the function, the arithmetic
+that the reference model and the RTL share bit for bit, the schedule, and
+the floorplan and clocking.
+
+Signal model
+------------
+
+Each user has two complex taps, one on the current symbol and one on the
+previous symbol. The received sample of symbol k is
+
+.. code-block:: text
+
+   y(k) = hA0 a(k) + hA1 a(k-1) + hB0 b(k) + hB1 b(k-1) + noise
+
+where a(k) and b(k) are the QPSK symbols of users A and B. One complex
+sample is taken per symbol.
+
+A QPSK symbol is two bits, an I bit and a Q bit. Bit value 0 maps to +1
+and bit value 1 maps to -1, so the symbol is s = sI + j sQ with
+sI = 1 - 2 bI and sQ = 1 - 2 bQ. The symbol code is the 2-bit value
+{bQ, bI}.
+
+Trellis
+~~~~~~~
+
+The trellis state after step k is s' = (a(k), b(k)), coded in 4 bits as
+{b(k), a(k)}, each a 2-bit symbol code. There are 16 states. A hypothesis
+of step k is (a(k), b(k), a(k-1), b(k-1)), coded in 8 bits as
+{source state, destination state}. Every state reaches every state in one
+step, so there are 256 branches per step.
+
+Number formats
+--------------
+
+Every quantity below is an integer. The table gives the range that each
+one can reach with any 8-bit input, and so the width that the RTL must
+carry without overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+     - Range
+   * - sample y
+     - 8-bit signed I and Q
+     - -128 to 127 each
+   * - tap h
+     - 8-bit signed I and Q
+     - -128 to 127 each
+   * - power P
+     - yI^2 + yQ^2
+     - 0 to 32768
+   * - projection z(t)
+     - conj(h(t)) y: zI = hI yI + hQ yQ, zQ = hI yQ - hQ yI
+     - -32768 to 32768 each
+   * - correlation c(t, s)
+     - Re(conj(s) z(t)) = sI zI + sQ zQ
+     - -65536 to 65536
+   * - user A term UA(a, a')
+     - P - 2 (c(A0, a) + c(A1, a'))
+     - -262144 to 294912
+   * - user B term UB(b, b')
+     - -2 (c(B0, b) + c(B1, b'))
+     - -262144 to 262144
+   * - energy E(m)
+     - mI^2 + mQ^2, m = hA0 a + hA1 a' + hB0 b + hB1 b'
+     - 0 to 2097152
+   * - state metric
+     - modular, 12 bits
+     - any 12-bit code
+   * - forward offset
+     - unsigned, 8 bits
+     - 0 to 255
+
+The squared distance of hypothesis m from the sample is
+\|y - m\|^2 = UA + UB + E, which is never negative.
+
+Branch metric
+-------------
+
+The branch metric is a similarity: larger is better. Each burst carries a
+metric shift sh (0 to 15) in its descriptor. With floor division,
+
+.. code-block:: text
+
+   UAs = floor(UA / 2^sh)
+   UBs = floor(UB / 2^sh)
+   Es  = floor(E  / 2^sh)
+   D   = UAs + UBs + Es
+   BM  = 255 - min(255, max(0, D))
+
+The three terms are shifted before they are added, so that the 16 user A
+terms, the 16 user B terms and the energy table are shifted once per step
+or once per burst instead of at each of the 256 branches. Because each
+floor loses less than one unit, D lies at most 2 below floor(\|y - m\|^2 / 2^sh)
+and can be -1 or -2, which the clip at 0 covers. The power P is carried in
+the user A term, so that D, and with it the clip window, does not move with
+the signal level.
+
+The shift is chosen by the front end from its noise estimate. A sample at
+the noise floor should give D of a few units for the right hypothesis.
+
+Energy table
+~~~~~~~~~~~~
+
+E(m) depends on all four symbols, and is unchanged when all four are
+rotated by j, since \|j m\| = \|m\|. Rotation by j moves a symbol one
+quadrant on. With the quadrant index q = 0, 1, 2, 3 for the symbol codes
+0, 1, 3, 2 (that is +1+j, -1+j, -1-j, +1-j), the table index of a
+hypothesis is
+
+.. code-block:: text
+
+   e = {(q(b') - q(a)) mod 4, (q(a') - q(a)) mod 4, (q(b) - q(a)) mod 4}
+
+and the table holds the 64 values Es for a = +1+j. It is built once per
+burst from that burst's taps and shift, at two entries per clock cycle at
+least, while the burst is received.
+
+State-metric recursion
+----------------------
+
+The forward metrics alpha(k, s) and the backward metrics beta(k, s) are
+12-bit modular numbers. Two metrics are compared by the sign of their
+12-bit difference: x is at least y when (x - y) mod 4096 is below 2048.
+
+.. code-block:: text
+
+   alpha(0, s)    = 0                                       for every s
+   alpha(k+1, s') = max over s of  alpha(k, s)  + BM(k, s -> s')
+   beta(N, s)     = 0                                       for every s
+   beta(k, s)     = max over s' of beta(k+1, s') + BM(k, s -> s')
+
+All sums are modulo 4096. The maximum of a set of modular metrics is
+well defined because every state reaches every state in one step: if M is
+the largest metric of a step, every metric of the next step lies between
+M and M + 255. The spread of a step's metrics therefore never exceeds 255,
+every candidate of a compare lies within 510 of every other, and 12 bits
+leave a margin of four. The recursion holds no normalization.
+
+A burst of N symbols has N forward steps (k = 0 to N-1) and N backward
+steps (k = N-1 down to 0). The result of backward step 0, beta(0), is not
+used.
+
+Forward offsets
+~~~~~~~~~~~~~~~
+
+After forward step k, the offset of each state from the best state is
+
+.. code-block:: text
+
+   off(k, s') = (max over all states of alpha(k+1)) - alpha(k+1, s')
+
+taken modulo 4096. It lies between 0 and 255 and is stored exactly in
+8 bits. The 16 offsets of a step form one 128-bit word, state s' in bits
+8 s' + 7 to 8 s'. The word is written to address k of the burst's store
+bank.
+
+LLR
+---
+
+The four bits of step k fix the state s' = (a(k), b(k)) after the step.
+Since the forward recursion has already taken the maximum over the
+previous state, the max-log LLR over the 256 branches equals the one over
+the 16 states of alpha(k+1) + beta(k+1). With exact offsets the two agree
+bit for bit. For each state,
+
+.. code-block:: text
+
+   sum(s') = beta(k+1, s') - off(k, s')                     (mod 4096)
+
+and for each bit j of the state (0: a(k) I bit, 1: a(k) Q bit,
+2: b(k) I bit, 3: b(k) Q bit)
+
+.. code-block:: text
+
+   diff(j) = (max of sum(s') with bit j of s' at 0)
+           - (max of sum(s') with bit j of s' at 1)        (mod 4096, signed)
+
+The sums of a step lie within 510 of each other, so diff lies between
+-510 and 510. A positive value favours bit value 0.
+
+Scale, rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The burst's 3-bit scale code selects one of eight coefficients c / 16.
+Each is the sum of at most two shifted copies of diff, picked by
+multiplexers in the way of a reduced coefficient multiplier (Turner,
+Courtney and Woods, "Implementation of fixed DSP functions using the
+reduced coefficient multiplier", section 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - c
+     - Scale
+     - First term
+     - Second term
+   * - 0
+     - 2
+     - 0.125
+     - diff x 2
+     - none
+   * - 1
+     - 3
+     - 0.1875
+     - diff x 2
+     - diff
+   * - 2
+     - 4
+     - 0.25
+     - diff x 4
+     - none
+   * - 3
+     - 5
+     - 0.3125
+     - diff x 4
+     - diff
+   * - 4
+     - 6
+     - 0.375
+     - diff x 4
+     - diff x 2
+   * - 5
+     - 8
+     - 0.5
+     - diff x 8
+     - none
+   * - 6
+     - 12
+     - 0.75
+     - diff x 8
+     - diff x 4
+   * - 7
+     - 16
+     - 1.0
+     - diff x 16
+     - none
+
+With v = c diff, the LLR is rounded to nearest with ties away from zero
+and then saturated to the symmetric range:
+
+.. code-block:: text
+
+   r   = sign(v) floor((|v| + 8) / 16)
+   LLR = min(127, max(-127, r))
+
+The value -128 never appears, so a decoder can negate any LLR.
+
+Burst handling
+--------------
+
+A burst is 1 to 256 beats of the sample stream, ended by TLAST. Each beat
+carries two samples, the earlier symbol in the low half. The descriptor on
+the first beat gives the terminal pair, the scale code, the metric shift
+and the odd-length flag. With the flag set, the second sample of the last
+beat is not a symbol, and the burst has N = 2 beats - 1 symbols; otherwise
+N = 2 beats.
+
+A burst longer than 256 beats is a length error. Its first 256 beats are
+kept, the rest are accepted and dropped, N is 512 whatever the flag, and
+every LLR beat of the burst carries the error bit.
+
+Each burst is decoded on its own. Both ends of a burst start with all
+metrics equal. The LLRs of a burst leave in reverse symbol order, one beat
+per symbol, from symbol N-1 to symbol 0, and TLAST marks the beat of
+symbol 0. Bursts leave in the order in which they arrived.
+
+Architecture
+------------
+
+The sizing parameter ``STATES_PER_CYCLE`` (S) is the number of states that
+the compare-select array updates per cycle. It is 8, which gives one LLR
+per cycle. The RTL also accepts 4. A step of one direction takes 16 / S
+cycles, a frame of 32 / S cycles holds one forward and one backward step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Storage
+   * - Sample intake
+     - ``mud_intake``
+     - stream slave, descriptor capture, length check, packing of two
+       beats per word, holding register
+     - three 256x64 sample buffers
+   * - Branch-metric unit
+     - ``mud_bmu``
+     - tap projections, user terms, energy tables and their builder,
+       16 S branch metrics per cycle
+     - three energy tables
+   * - Add-compare-select array
+     - ``mud_acs``
+     - 16 S adders, S compare trees of 16 inputs, forward and backward
+       metric registers, offsets, store access
+     - four 256x128 forward metric stores
+   * - LLR unit
+     - ``mud_llr``
+     - state sums, bit maxima, scale, rounding, saturation, output queue
+     - none
+   * - Control
+     - ``mud_control``
+     - AHB-Lite registers, tap memory access, burst sequencer, clock
+       domain crossings
+     - one 128x64 tap memory
+
+Buffers and burst context
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three sample buffers rotate through three roles: intake, forward pass and
+backward pass. Word w of a buffer holds symbols 4w to 4w+3, beat 2w in
+bits 31 to 0 and beat 2w+1 in bits 63 to 32. A burst of 512 symbols
+uses 128 words, and the upper half of each buffer is spare.
+
+Each buffer carries the whole context of its burst: the tap word, the
+energy table, the terminal pair, the scale code, the metric shift, the
+symbol count, the odd-length flag and the error bit. The context moves
+with the buffer, because the three bursts in flight can belong to three
+different pairs. The tap word is read from the tap memory when the first
+beat is accepted, and the energy table is built from it.
+
+A buffer and its context are released only when the last LLR beat of the
+burst, with its tag, has entered the output queue. A buffer released any
+earlier could be refilled, and its context rebuilt, while the last steps of
+its burst are still in the pipeline.
+
+Frame schedule
+~~~~~~~~~~~~~~
+
+Frame cycles 0 to 16 / S - 1 are the forward half and the rest the
+backward half. In each half, cycle h updates the states 16 h / S to
+16 (h + 1) / S - 1 of that direction. At S = 8 the frame is F0 F1 B0 B1.
+
+A half is issued only when its burst is ready:
+
+- the forward half of a burst needs the burst fully received, its energy
+  table built, and its store bank released;
+- the backward half needs the forward pass of the same burst finished,
+  with its last offsets written, and a free place in the output queue for
+  its beat, counting every beat in flight.
+
+Otherwise the half is an idle slot. The sequencer issues bursts in arrival
+order, and a backward pass starts only after the previous backward pass
+has issued its last step.
+
+The compare-select recursion takes exactly three cycles from metric read
+to write-back:
+
+- R1 adds each of the 16 metrics of the direction to the branch metrics of
+  the states being updated, 16 S sums, and registers them;
+- R2 reduces each group of 16 candidates to four;
+- R3 reduces four to one and writes the result into the metric register.
+
+The half issued in cycle 0 of a frame writes back at the end of cycle 2,
+and the last half of the direction at the end of cycle 16 / S + 1, in time
+for the next step's read in cycle 32 / S. The 16 metrics of a direction
+are read, all together, in each cycle of that direction's half.
+
+Forward metric store
+~~~~~~~~~~~~~~~~~~~~
+
+Bank 0 and bank 1 each hold 512 steps in two 256x128 macros, addresses 0
+to 255 in the first and 256 to 511 in the second. The forward pass of the
+n-th burst writes bank n mod 2 while the backward pass of burst n-1 reads
+the other one. A bank is released when the backward pass that reads it has
+made its last read, and the forward pass of burst n starts only after the
+backward pass of burst n-2 has released bank n mod 2. Without that rule a
+short burst between two long ones would let the third burst overwrite
+offsets that the first still needs.
+
+LLR pipeline
+~~~~~~~~~~~~
+
+The backward step k reads beta(k+1), the metrics written back by step
+k+1, and the store word off(k). The LLR unit adds, compares, scales,
+rounds and saturates, and places the beat in the output queue. A beat
+leaves the port at most 16 cycles after its backward metrics were written
+back, when the queue ahead of it is empty and ``m_axis_tready`` is high.
+The queue gives credit for every beat in flight, so the fixed-latency
+pipeline never stalls; ``m_axis_tready`` low only holds back new backward
+halves.
+
+Throughput
+~~~~~~~~~~
+
+At S = 8 one forward step and one backward step complete per 4-cycle
+frame, so back-to-back 512-symbol bursts leave at 4 cycles per step, one
+LLR per cycle. Full rate needs the next burst received, and its energy
+table built, within the current pair of passes. For bursts shorter than
+16 symbols the intake, tap read and table build take longer than a pass,
+and the rate falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - Measured
+   * - cycles per step, 512-symbol bursts back to back
+     - at most 4.1
+     - see the README
+   * - cycles per step, short bursts
+     - reported, no limit
+     - see the README
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - compute
+     - ``clk``
+     - 941 ps functional, 5 ns shift
+     - intake, BMU, ACS, LLR, sequencer, tap memory
+   * - fabric
+     - ``hclk``
+     - 2.5 ns functional, 5 ns shift
+     - AHB-Lite registers
+
+The two clocks are asynchronous. Each reset is asserted asynchronously
+and released through a synchronizer of its own domain. The released
+reset, ``*_reset_async``, gates the stream outputs and the AHB-Lite
+handshake at once. A second copy, ``*_reset_sync``, is also asserted
+through the synchronizer, so that both of its edges are synchronous, and
+it drives every synchronous reset and every clock-gate enable. Flops
+never see a reset edge inside their setup window, and the tap memory's
+enables cannot change in the memory's setup window when ``rst_n`` falls.
+
+Every flop other than the reset synchronizers has a synchronous reset or
+none, because the kit's scan flops have no asynchronous reset. The reset
+is ORed into every clock-gate enable, so that flops behind a gate see
+edges while the reset is asserted.
+
+Crossings are two-flop synchronizers behind ``mud_sync``, a four-phase
+request and acknowledge pair for tap memory accesses with the address and
+data held stable, and a synchronized reset status. The interface manual
+gives the outcome of a reset of either side during an access.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1 and both clocks run at 5 ns. Every flop is a scan flop
+except the reset synchronizers, which ``test_mode`` bypasses. Clock gates
+are ICG cells behind ``mud_clock_gate``, with the test enable on
+``scan_en``. There are 16 chains: chain 15 in the fabric domain and
+chains 0 to 14 in the compute domain, balanced in length and stitched by
+placement. Scan outputs are gated by ``scan_en``, so they are constant in
+``func``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Wrapper
+     - Use
+   * - 3
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - ``mud_sram_256x64``
+     - sample buffers
+   * - 4
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - ``mud_sram_256x128``
+     - forward metric store
+   * - 1
+     - fakeram7_128x64
+     - 16.72 x 21.6
+     - ``mud_sram_128x64``
+     - taps, one word per terminal pair
+
+The macros are single-port and read in one cycle. A write replaces the
+word, and a read returns it on the next cycle. Every pin lies on the west
+edge of the macro, on M4. The project keeps its own simulation model of
+each macro, because the kit's models OR a write into the old word and the
+128x64 model is an empty stub. The Liberty views are typical only, so
+slack through them is an estimate and carries a 10% derate.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget at SS, 0.63 V, 100 C
+   * - period
+     - 941 ps
+   * - setup uncertainty
+     - 28 ps (3%)
+   * - available for logic and setup, flop to flop
+     - about 830 ps after clock-to-output and setup of the scan flop
+   * - R1: metric broadcast and add
+     - about 300 ps of logic, fanout 8 per metric bit
+   * - R2 and R3: two compare-select levels each
+     - about 450 ps each
+   * - memory read stage
+     - 240 ps clock to output with the 10% derate, so about 150 ps less
+       logic than other stages
+   * - BMU and LLR stages
+     - even, within 120 ps of each other
