@@ -44,7 +44,7 @@ Number formats
 --------------
 
 Every quantity below is an integer. The table gives the range that each
-one can reach with any 8-bit input, and so the width that the RTL must
+one can reach with any 8-bit inputs, and so the width that the RTL must
 carry without overflow.
 
 .. list-table::
@@ -64,19 +64,19 @@ carry without overflow.
      - 0 to 32768
    * - projection z(t)
      - conj(h(t)) y: zI = hI yI + hQ yQ, zQ = hI yQ - hQ yI
-     - -32768 to 32768 each
+     - -32640 to 32768 each
    * - correlation c(t, s)
      - Re(conj(s) z(t)) = sI zI + sQ zQ
-     - -65536 to 65536
+     - -32768 to 32768
    * - user A term UA(a, a')
      - P - 2 (c(A0, a) + c(A1, a'))
-     - -262144 to 294912
+     - -114688 to 163840
    * - user B term UB(b, b')
      - -2 (c(B0, b) + c(B1, b'))
-     - -262144 to 262144
+     - -131072 to 131072
    * - energy E(m)
      - mI^2 + mQ^2, m = hA0 a + hA1 a' + hB0 b + hB1 b'
-     - 0 to 2097152
+     - 0 to 1048576
    * - state metric
      - modular, 12 bits
      - any 12-bit code
