@@ -283,8 +283,11 @@ Tap accesses
 A ``TAP_LO`` read and a ``TAP_HI`` write are tap accesses. The fabric
 side holds the address, data and direction in registers, raises a request,
 and inserts wait states (``hreadyout`` low) until the compute side has
-performed the access and acknowledged it. An access takes about three
-``hclk`` cycles and four ``clk`` cycles. Accesses are performed in bus
+performed the access and acknowledged it. An access takes 8 to 9 wait
+states of ``hclk``. The request is raised three edges after the address and
+data are captured, later than the fabric reset synchronizer can take to
+act, so that a write issued by a master that is already in reset is never
+performed with the data of a bus in reset. Accesses are performed in bus
 order, and a tap access that follows another waits until the earlier one
 has completed on both sides.
 

@@ -400,10 +400,13 @@ Throughput
 
 At S = 8 one forward step and one backward step complete per 4-cycle
 frame, so back-to-back 512-symbol bursts leave at 4 cycles per step, one
-LLR per cycle. Full rate needs the next burst received, and its energy
-table built, within the current pair of passes. For bursts shorter than
-16 symbols the intake, tap read and table build take longer than a pass,
-and the rate falls.
+LLR per cycle. Each burst boundary costs about eight cycles more, because
+the backward pass of a burst waits for its last offsets to reach the store
+(about ten cycles after the last forward issue) and the next forward pass
+waits for its bank (about five cycles after the last backward issue).
+Full rate also needs the next burst received, and its energy table built,
+within the current pair of passes. The fixed cost per burst dominates
+short bursts, so 16-symbol bursts run at about 4.5 cycles per step.
 
 .. list-table::
    :header-rows: 1
@@ -438,9 +441,11 @@ Clocks, resets and modes
      - AHB-Lite registers
 
 The two clocks are asynchronous. Each reset is asserted asynchronously
-and released through a synchronizer of its own domain. The released
-reset, ``*_reset_async``, gates the stream outputs and the AHB-Lite
-handshake at once. A second copy, ``*_reset_sync``, is also asserted
+and released through a synchronizer of its own domain. In the compute
+domain the released reset, ``reset_async``, gates ``s_axis_tready`` and
+``m_axis_tvalid`` at once. No AHB-Lite output is gated this way, because a
+transfer taken in the first cycle after ``hresetn`` rises must see
+``hreadyout`` low until it has been performed. A second copy, ``*_reset_sync``, is also asserted
 through the synchronizer, so that both of its edges are synchronous, and
 it drives every synchronous reset and every clock-gate enable. Flops
 never see a reset edge inside their setup window, and the tap memory's

@@ -57,12 +57,15 @@ Burst events (``mud_intake`` to ``mud_control``)
    * - Signal
      - Width
      - Meaning
+   * - ``burst_accepted``, ``accepted_pair``
+     - 1, 7
+     - pulse, the first beat of a burst was taken from the port, and its
+       pair; the tap word is read from the tap memory now
    * - ``burst_start``
      - 1
      - pulse, the first beat of a burst was written
-   * - ``start_slot``, ``start_pair``, ``start_scale``, ``start_shift``,
-       ``start_odd``
-     - 2, 7, 3, 4, 1
+   * - ``start_slot``, ``start_pair``, ``start_scale``, ``start_shift``
+     - 2, 7, 3, 4
      - its buffer and descriptor, valid with ``burst_start``
    * - ``burst_end``
      - 1
@@ -70,12 +73,16 @@ Burst events (``mud_intake`` to ``mud_control``)
    * - ``end_slot``, ``end_count``, ``end_error``
      - 2, 10, 1
      - its buffer, symbol count N (1 to 512) and length error
-   * - ``release``, ``release_slot``
+   * - ``release_buffer``, ``release_slot``
      - 1, 2
      - from control: the buffer is free again
 
 ``burst_end`` of a burst never comes before its ``burst_start``, and a
-one-beat burst gives both in the same cycle.
+one-beat burst gives both in the same cycle. A first beat can wait in the
+holding register, so ``burst_accepted`` may come several cycles before
+``burst_start``. The tap word read at ``burst_accepted`` is kept in a
+register until the context load, so that the burst sees the tap memory as
+it was when its first beat was taken.
 
 Burst context load (``mud_control`` to ``mud_bmu``)
 ----------------------------------------------------

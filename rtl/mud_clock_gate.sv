@@ -1,0 +1,15 @@
+module mud_clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  ICGx2_ASAP7_75t_L u_cell (
+    .CLK (clock),
+    .ENA (enable),
+    .SE  (test_enable),
+    .GCLK(gated_clock)
+  );
+
+endmodule
