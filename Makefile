@@ -1,0 +1,62 @@
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/gooding_mud/base
+LOGS := $(WORK_HOME)/logs/asap7/gooding_mud/base
+LEFS := $(FLOW_HOME)/platforms/asap7/lef
+PLACED := $(RESULTS)/3_3_place_gp.odb
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan place global_place cts route final ci test check_flow check_floorplan clean
+
+# flow stages
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+global_place: floorplan
+	$(ORFS) $(PLACED)
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# The flow stops by itself on an unconstrained endpoint, an unconnected supply or an
+# illegal macro. A constraint that matches nothing is only a warning there.
+check_flow: global_place
+	test -s $(LOGS)/1_synth.log && test -s $(LOGS)/2_1_floorplan.log
+	! grep -H "WARNING STA-[0-9]*\] .* not found" $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log
+
+check_floorplan: global_place
+	$(ORFS) 2_floorplan.odb.def 3_3_place_gp.odb.def
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_floorplan.odb.def \
+		--placed $(RESULTS)/3_3_place_gp.odb.def \
+		--lef $(LEFS)/asap7sc7p5t_28_L_1x_220121a.lef $(LEFS)/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(LEFS)/fakeram_256x64.lef $(LEFS)/fakeram_256x128.lef $(LEFS)/fakeram7_128x64.lef \
+		--rtl $(wildcard rtl/*.sv)
+
+ci: check_flow check_floorplan
+
+# The flow stops after global placement here, so that a landing is judged in minutes.
+test:
+	$(PYTHON) -m pytest -q tests
+	signoff run signoff/gooding_mud.toml --only lock,design,bench
+	$(MAKE) ci
+	signoff run signoff/gooding_mud.toml --early $(PLACED)
+
+clean:
+	rm -rf $(WORK_HOME)

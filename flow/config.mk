@@ -1,0 +1,79 @@
+FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = gooding_mud
+export DESIGN_NICKNAME = gooding_mud
+
+# design
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# The flow times the functional mode with scan_en and test_mode free, so that hold
+# repair also covers the shift paths. SDC_FILE is gone after synthesis, so the hook
+# after the clock tree reads the constraints under a name of its own.
+export SCAN_FREE = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# scan
+# The reset synchronizers stay plain flops. Their instance names are read from the RTL.
+export SCAN_RTL_FILES = $(VERILOG_FILES)
+export SCAN_PLAIN_MODULE = mud_reset_sync
+
+# memories
+MACRO_NAMES = fakeram_256x64 fakeram_256x128 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# corners
+# LVT comes first, so flops, ties and clock buffers take it. SLVT is left to repair,
+# with a limit of 32% of cells. The memories have a typical view only, and both
+# corners read it.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns DONT_USE_CELLS after this file, so the list is repeated here
+# under override. DFFHQx4 has no scan twin, so flops must map to DFFHQN for the swap
+# to SDFH.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# synthesis
+# The stock adder map and the generic ABC pass gave slow carry chains at this size.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# floorplan
+export FLOORPLAN_TCL = $(OBJECTS_DIR)/floorplan.tcl
+export FLOORPLAN_JSON = $(OBJECTS_DIR)/floorplan.json
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+# Rows stop 2 um short of every macro edge.
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_check.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
+# placement
+# The compare-select column must stay under 60% local density.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+
+# clock tree and routing
+# Port budgets count from the built tree, so timing is repaired in the hook after the
+# constraints are read again. The hold margin covers the step from the flow's
+# estimate to extracted parasitics.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

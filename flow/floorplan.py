@@ -1,0 +1,214 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import json
+import math
+import re
+import sys
+
+UTILIZATION = 0.56
+ASPECT = 1.4
+PIN_GAP = 18.0
+HALO = 2.0
+PIN_CLEARANCE = 3.0
+
+# The die extends one rail pitch beyond the core on every side, so that the rails on
+# the core edge get their vias to the M5 straps.
+DIE_MARGIN = 0.54
+
+# scan twins of the flops that the swap after the floorplan replaces
+SCAN_TWINS = {
+    "DFFHQNx1": "SDFHx1",
+    "DFFHQNx2": "SDFHx2",
+    "DFFHQNx3": "SDFHx3",
+}
+
+
+def read_lefs(paths):
+    masters = {}
+    site = None
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SITE" and site is None:
+                name = ("site", words[1])
+            elif words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"class": None, "size": None, "pins": []}
+            elif words[0] == "CLASS" and isinstance(name, str):
+                masters[name]["class"] = words[1]
+            elif words[0] == "SIZE" and name is not None:
+                size = (float(words[1]), float(words[3]))
+                if isinstance(name, tuple):
+                    site = size
+                    name = None
+                else:
+                    masters[name]["size"] = size
+            elif words[0] == "RECT" and isinstance(name, str) and masters[name]["class"] == "BLOCK":
+                masters[name]["pins"].append(float(words[1]))
+            elif words[0] == "OBS":
+                name = None
+    return masters, site
+
+
+def count_instances(netlist, masters):
+    counts = collections.Counter()
+    pattern = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+    for line in open(netlist):
+        match = pattern.match(line)
+        if match and match.group(1) in masters:
+            counts[match.group(1)] += 1
+    return counts
+
+
+def snap(value, grid):
+    return round(round(value / grid) * grid, 3)
+
+
+def scan_area(master, masters):
+    base, _, corner = master.partition("_ASAP7_75t_")
+    if base in SCAN_TWINS:
+        twin = f"{SCAN_TWINS[base]}_ASAP7_75t_{corner}"
+        width, height = masters[twin]["size"]
+    else:
+        width, height = masters[master]["size"]
+    return width * height
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--json", required=True)
+    args = parser.parse_args()
+
+    masters, site = read_lefs(args.lef)
+    counts = count_instances(args.netlist, masters)
+
+    # areas
+    cell_area = 0.0
+    macro_area = 0.0
+    macros = collections.Counter()
+    for master, count in counts.items():
+        if masters[master]["class"] == "BLOCK":
+            width, height = masters[master]["size"]
+            macro_area += count * width * height
+            macros[master] += count
+        else:
+            cell_area += count * scan_area(master, masters)
+
+    # outline
+    core_area = (cell_area + macro_area) / UTILIZATION
+    height = snap(math.sqrt(core_area / ASPECT), site[1])
+    width = snap(ASPECT * height, site[0])
+
+    # macro sizes
+    sample_width, sample_height = masters["fakeram_256x64"]["size"]
+    store_width, store_height = masters["fakeram_256x128"]["size"]
+    taps_width, taps_height = masters["fakeram7_128x64"]["size"]
+    for master in ("fakeram_256x64", "fakeram_256x128", "fakeram7_128x64"):
+        if max(masters[master]["pins"]) > 0.1:
+            sys.exit(f"{master}: pins expected on the west edge only")
+    expected = {"fakeram_256x64": 3, "fakeram_256x128": 4, "fakeram7_128x64": 1}
+    if dict(macros) != expected:
+        sys.exit(f"netlist macros {dict(macros)}, expected {expected}")
+
+    # north edge, west to east: sample buffers A (MY), B (R0) and C (MY), with A and B
+    # facing one channel, then the compare-select column under the north pins, then
+    # the store as pairs R0 and MY back to back, and a channel on the east edge for
+    # the last store macro's pins. The spare width is shared by the three channels
+    # that two pin edges face.
+    fixed = 3 * sample_width + 4 * store_width + PIN_GAP
+    spare = width - fixed - 3 * PIN_GAP
+    if spare < 0:
+        sys.exit(f"core {width} x {height} um is {-spare:.1f} um too narrow for the north edge")
+    shared_gap = snap(PIN_GAP + spare / 3, 0.054)
+
+    sample_y = round(height - sample_height, 3)
+    sample_a = 0.0
+    sample_b = round(sample_a + sample_width + shared_gap, 3)
+    sample_c = round(sample_b + sample_width, 3)
+
+    store_y = round(height - store_height, 3)
+    store_3 = round(width - PIN_GAP - store_width, 3)
+    store_2 = round(store_3 - store_width, 3)
+    store_1 = round(store_2 - shared_gap - store_width, 3)
+    store_0 = round(store_1 - store_width, 3)
+    centre_gap = store_0 - (sample_c + sample_width)
+
+    # tap memory in the south-west corner, pins facing east
+    taps_x = 0.0
+    taps_y = 0.0
+
+    def core_point(x, y):
+        return round(x + DIE_MARGIN, 3), round(y + DIE_MARGIN, 3)
+
+    placements = [
+        ["samples", "fakeram_256x64", "u_intake",
+         [[*core_point(sample_a, sample_y), "MY"], [*core_point(sample_b, sample_y), "R0"],
+          [*core_point(sample_c, sample_y), "MY"]]],
+        ["store", "fakeram_256x128", "u_acs",
+         [[*core_point(store_0, store_y), "R0"], [*core_point(store_1, store_y), "MY"],
+          [*core_point(store_2, store_y), "R0"], [*core_point(store_3, store_y), "MY"]]],
+        ["taps", "fakeram7_128x64", "u_control",
+         [[*core_point(taps_x, taps_y), "MY"]]],
+    ]
+
+    # pin spans along each edge, clear of the macros and their halos
+    clearance = HALO + PIN_CLEARANCE
+    spans = {
+        "west": [taps_y + taps_height + clearance, sample_y - clearance],
+        "east": [clearance, store_y - clearance],
+        "north": [sample_c + sample_width + clearance, store_0 - clearance],
+        "south": [taps_x + taps_width + PIN_GAP, width / 2 + PIN_GAP],
+    }
+    spans = {edge: [round(low + DIE_MARGIN, 3), round(high + DIE_MARGIN, 3)] for edge, (low, high) in spans.items()}
+
+    summary = {
+        "netlist": args.netlist,
+        "cell_area_um2": round(cell_area, 3),
+        "macro_area_um2": round(macro_area, 3),
+        "cells": sum(count for master, count in counts.items() if masters[master]["class"] != "BLOCK"),
+        "core_um": [width, height],
+        "utilization": round((cell_area + macro_area) / (width * height), 4),
+        "aspect": round(width / height, 4),
+        "shared_gap_um": shared_gap,
+        "centre_gap_um": round(centre_gap, 3),
+        "halo_um": HALO,
+        "pin_gap_um": PIN_GAP,
+        "macros": placements,
+        "pin_spans": spans,
+    }
+    with open(args.json, "w") as stream:
+        json.dump(summary, stream, indent=2)
+
+    with open(args.tcl, "w") as stream:
+        stream.write(f"# generated by flow/floorplan.py from {args.netlist}\n")
+        die_width = round(width + 2 * DIE_MARGIN, 3)
+        die_height = round(height + 2 * DIE_MARGIN, 3)
+        core_right = round(width + DIE_MARGIN, 3)
+        core_top = round(height + DIE_MARGIN, 3)
+        stream.write(f"set ::env(DIE_AREA) {{0 0 {die_width} {die_height}}}\n")
+        stream.write(f"set ::env(CORE_AREA) {{{DIE_MARGIN} {DIE_MARGIN} {core_right} {core_top}}}\n")
+        stream.write(f"set ::floorplan_halo {HALO}\n")
+        stream.write("set ::floorplan_macros {\n")
+        for group, master, hierarchy, slots in placements:
+            slot_text = " ".join(f"{{{x} {y} {orient}}}" for x, y, orient in slots)
+            stream.write(f"  {{{group} {master} {hierarchy} {{{slot_text}}}}}\n")
+        stream.write("}\n")
+        stream.write("set ::floorplan_pin_spans {\n")
+        for edge, (low, high) in spans.items():
+            stream.write(f"  {edge} {{{low} {high}}}\n")
+        stream.write("}\n")
+
+    print(f"floorplan: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
+          f"core {width} x {height} um, utilization {summary['utilization']:.4f}, "
+          f"shared channels {shared_gap} um, centre {centre_gap:.2f} um")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,38 @@
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# Rails on M1 and M2, straps on M5 and M6, and the mesh on M8 and M9 with the block's
+# supply pins on M9. The M8 straps sit between the M6 pairs, so that the stacked vias
+# from M5 to M8 never land on an M6 strap of the other net.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays break the deck's cut spacing above M5: 0.078 um keeps V6 and V7
+# apart, and 0.114 um keeps V8 clear of the wire rules.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# memories
+# The core grid's M5 straps cross each macro and pick up its M4 supply pins. The halo
+# keeps the rails 2 um clear of the macro edges.
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
+  -halo {2 2 2 2}
+add_pdn_connect -grid memories -layers {M4 M5}

@@ -1,0 +1,17 @@
+# every instance on both supplies
+set block [ord::get_db_block]
+set open {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open]} {
+  error "[llength $open] supply pins unconnected, first [lindex $open 0]"
+}
+
+# grid connectivity, with the standard cells not yet placed
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning

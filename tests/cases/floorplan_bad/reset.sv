@@ -1,0 +1,4 @@
+module top;
+  mud_reset_sync u_reset (
+  );
+endmodule

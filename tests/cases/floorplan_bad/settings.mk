@@ -1,0 +1,4 @@
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M1
+export MAX_ROUTING_LAYER = M9
