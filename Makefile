@@ -11,7 +11,7 @@ PLACED := $(RESULTS)/3_3_place_gp.odb
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place global_place cts route final ci test check_flow check_floorplan clean
+.PHONY: synth floorplan place global_place cts route final ci test check_flow check_floorplan timing_report clean
 
 # flow stages
 synth:
@@ -35,6 +35,13 @@ route: cts
 final: route
 	$(ORFS) finish
 
+# timing, stage slack and vt share of a stage's database
+STAGE ?= 3_3_place_gp
+CONGESTION ?= 0
+timing_report:
+	PROJECT_ROOT=$(CURDIR) STAGE=$(STAGE) CONGESTION=$(CONGESTION) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl \
+		RUN_LOG_NAME_STEM=timing_$(STAGE)
+
 # The flow stops by itself on an unconstrained endpoint, an unconnected supply or an
 # illegal macro. A constraint that matches nothing is only a warning there.
 check_flow: global_place
@@ -54,7 +61,7 @@ ci: check_flow check_floorplan
 # The flow stops after global placement here, so that a landing is judged in minutes.
 test:
 	$(PYTHON) -m pytest -q tests
-	signoff run signoff/gooding_mud.toml --only lock,design,bench
+	signoff run signoff/gooding_mud.toml --only lock,design,bench,mutants
 	$(MAKE) ci
 	signoff run signoff/gooding_mud.toml --early $(PLACED)
 
