@@ -129,6 +129,11 @@ and the table holds the 64 values Es for a = +1+j. It is built once per
 burst from that burst's taps and shift, at two entries per clock cycle at
 least, while the burst is received.
 
+Each entry is kept in 18 bits, and a larger value is clamped to
+2^18 - 1. The user terms together are at least -245760, so a hypothesis
+with a clamped entry has D above 255 either way, and no branch metric
+changes.
+
 State-metric recursion
 ----------------------
 
@@ -343,8 +348,51 @@ Frame schedule
 ~~~~~~~~~~~~~~
 
 Frame cycles 0 to 16 / S - 1 are the forward half and the rest the
-backward half. In each half, cycle h updates the states 16 h / S to
-16 (h + 1) / S - 1 of that direction. At S = 8 the frame is F0 F1 B0 B1.
+backward half. In each half, cycle h updates S states of that direction,
+one in each row j of the compare-select array. Row j takes the state whose
+user A symbol code is j mod 4 and whose user B quadrant is
+(floor(j / 4) + h S / 4) mod 4, with the quadrant index of the energy
+table. At S = 8 the frame is F0 F1 B0 B1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - S
+     - Cycle h
+     - Rows 0 to 3
+     - Rows 4 to 7
+   * - 8
+     - 0
+     - states 0 to 3
+     - states 4 to 7
+   * - 8
+     - 1
+     - states 12 to 15
+     - states 8 to 11
+   * - 4
+     - 0
+     - states 0 to 3
+     - none
+   * - 4
+     - 1
+     - states 4 to 7
+     - none
+   * - 4
+     - 2
+     - states 12 to 15
+     - none
+   * - 4
+     - 3
+     - states 8 to 11
+     - none
+
+The energy index holds only quadrant differences. Moving the user B
+quadrant of every row by the same amount therefore moves one field of every
+index by a constant, the low field of a forward hypothesis and the high
+field of a backward one. The energies of a cycle are a fixed permutation of
+the table for each direction and cycle, which the branch-metric unit
+applies as it loads the table into its view, and each branch-metric
+position reads one fixed entry of the view.
 
 A half is issued only when its burst is ready:
 
@@ -362,9 +410,10 @@ The compare-select recursion takes exactly three cycles from metric read
 to write-back:
 
 - R1 adds each of the 16 metrics of the direction to the branch metrics of
-  the states being updated, 16 S sums, and registers them;
-- R2 reduces each group of 16 candidates to four;
-- R3 reduces four to one and writes the result into the metric register.
+  the states being updated, 16 S sums, compares them in pairs and registers
+  the 8 S larger ones;
+- R2 reduces each group of eight candidates to two;
+- R3 reduces two to one and writes the result into the metric register.
 
 The half issued in cycle 0 of a frame writes back at the end of cycle 2,
 and the last half of the direction at the end of cycle 16 / S + 1, in time
@@ -518,10 +567,12 @@ Timing budget
      - 28 ps (3%)
    * - available for logic and setup, flop to flop
      - about 830 ps after clock-to-output and setup of the scan flop
-   * - R1: metric broadcast and add
-     - about 300 ps of logic, fanout 8 per metric bit
-   * - R2 and R3: two compare-select levels each
-     - about 450 ps each
+   * - R1: metric broadcast, add and one compare-select level
+     - about 700 ps of logic, fanout 8 per metric bit
+   * - R2: two compare-select levels
+     - about 450 ps
+   * - R3: one compare-select level and write-back
+     - about 250 ps
    * - memory read stage
      - 240 ps clock to output with the 10% derate, so about 150 ps less
        logic than other stages

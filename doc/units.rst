@@ -126,7 +126,7 @@ One half-frame cycle is issued per cycle.
      - 0 forward, 1 backward
    * - ``issue_half``
      - log2 H
-     - cycle within the half; updates states ``S*half`` to ``S*half+S-1``
+     - cycle within the half; selects the S states that the rows update
    * - ``issue_first``, ``issue_last``
      - 1, 1
      - first and last step of the pass (forward k = 0 and N-1, backward
@@ -155,11 +155,15 @@ Branch metrics (``mud_bmu`` to ``mud_acs``)
 ``mud_bmu`` repeats every issue field, prefixed ``metric_`` in place of
 ``issue_``, a fixed number of cycles later, together with
 ``metric_branch`` of 16 S x 8 bits. Position ``16*j + i`` holds the branch
-metric of row j (the state ``S*half + j`` that is being updated) and
-column i. In the forward direction column i is the source state, so the
-hypothesis is {i, S*half + j}. In the backward direction column i is the
-destination state, so the hypothesis is {S*half + j, i}. The latency is a
-constant of ``mud_bmu``, ``BMU_LATENCY``.
+metric of row j and column i. Row j stands for the state r being updated,
+whose user A symbol code is j mod 4 and whose user B quadrant is
+(floor(j / 4) + half S / 4) mod 4, as in the Frame schedule section of
+the Gooding-MUD specification. At S = 8, half 0 takes states 0 to 7 in row order and
+half 1 takes states 12 to 15 in rows 0 to 3 and states 8 to 11 in rows 4
+to 7. In the forward direction column i is the source state, so the
+hypothesis is {i, r}. In the backward direction column i is the
+destination state, so the hypothesis is {r, i}. The latency is a constant
+of ``mud_bmu``, ``BMU_LATENCY``.
 
 Forward and backward results (``mud_acs``)
 ------------------------------------------

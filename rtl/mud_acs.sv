@@ -31,11 +31,29 @@ module mud_acs #(
 
   localparam int S = STATES_PER_CYCLE;
 
+  // Row j of half h updates the state of user A code j & 3 and user B quadrant
+  // (j >> 2) + (S / 4) h, so that the energy view of a half is a fixed
+  // permutation of that of half 0.
+  function automatic int row_state(input int h, input int j);
+    int quadrant;
+    quadrant = ((j >> 2) + (S / 4) * h) & 3;
+    return 4 * (quadrant ^ (quadrant >> 1)) + (j & 3);
+  endfunction
+
+  function automatic bit updated_in_half0(input int state);
+    for (int j = 0; j < S; j++) begin
+      if (row_state(0, j) == state) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   logic [11:0]          alpha [16];
   logic [11:0]          beta [16];
   logic [11:0]          source [16];
 
-  logic [11:0]          candidate_stage1 [S][16];
+  logic [11:0]          candidate_stage1 [S][8];
   logic                 valid_stage1;
   logic                 dir_stage1;
   logic [HALF_BITS-1:0] half_stage1;
@@ -45,7 +63,7 @@ module mud_acs #(
   logic [1:0]           slot_stage1;
   logic                 bank_stage1;
 
-  logic [11:0]          candidate_stage2 [S][4];
+  logic [11:0]          candidate_stage2 [S][2];
   logic                 valid_stage2;
   logic                 dir_stage2;
   logic [HALF_BITS-1:0] half_stage2;
@@ -90,7 +108,7 @@ module mud_acs #(
 
     assign current = metric_dir ? beta[i] : alpha[i];
 
-    if (HALF_CYCLES > 3 && i < S) begin : gen_early
+    if (HALF_CYCLES > 3 && updated_in_half0(i)) begin : gen_early
       // With four or more cycles per half, half 0 writes back before the last
       // half reads, so that read takes the values that half 0 replaced.
       logic [11:0] replaced;
@@ -107,11 +125,25 @@ module mud_acs #(
     end
   end
 
-  // R1, broadcast and add
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < S; j++) begin
-      for (int i = 0; i < 16; i++) begin
-        candidate_stage1[j][i] <= source[i] + 12'(metric_branch[8*(16*j+i) +: 8]);
+  // R1, broadcast, add and the first compare-select level, sixteen candidates to eight
+  for (genvar j = 0; j < S; j++) begin : gen_sum_row
+    logic [11:0] sum [16];
+
+    for (genvar i = 0; i < 16; i++) begin : gen_column
+      assign sum[i] = source[i] + 12'(metric_branch[8*(16*j+i) +: 8]);
+    end
+
+    for (genvar p = 0; p < 8; p++) begin : gen_pair
+      logic [11:0] larger;
+
+      mud_metric_max u_pair (
+        .first (sum[2*p]),
+        .second(sum[2*p+1]),
+        .larger(larger)
+      );
+
+      always_ff @(posedge clk) begin
+        candidate_stage1[j][p] <= larger;
       end
     end
   end
@@ -134,9 +166,9 @@ module mud_acs #(
     bank_stage1 <= metric_bank;
   end
 
-  // R2, sixteen candidates to four, and R3, four to one
+  // R2, eight candidates to two, and R3, two to one
   for (genvar j = 0; j < S; j++) begin : gen_row
-    for (genvar g = 0; g < 4; g++) begin : gen_group
+    for (genvar g = 0; g < 2; g++) begin : gen_group
       logic [11:0] larger;
 
       mud_metric_max4 u_reduce (
@@ -149,9 +181,10 @@ module mud_acs #(
       end
     end
 
-    mud_metric_max4 u_select (
-      .candidates({candidate_stage2[j][3], candidate_stage2[j][2], candidate_stage2[j][1], candidate_stage2[j][0]}),
-      .larger    (winner[j])
+    mud_metric_max u_select (
+      .first (candidate_stage2[j][0]),
+      .second(candidate_stage2[j][1]),
+      .larger(winner[j])
     );
   end
 
@@ -191,10 +224,12 @@ module mud_acs #(
       end
 
       for (genvar j = 0; j < S; j++) begin : gen_state
+        localparam int STATE = row_state(h, j);
+
         if (d == 0) begin : gen_alpha
-          assign alpha[S*h+j] = metric[j];
+          assign alpha[STATE] = metric[j];
         end else begin : gen_beta
-          assign beta[S*h+j] = metric[j];
+          assign beta[STATE] = metric[j];
         end
       end
     end

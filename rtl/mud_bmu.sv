@@ -90,7 +90,7 @@ module mud_bmu #(
   logic [1:0]                 slot_stage3;
   logic                       bank_stage3;
 
-  logic [3*64*19-1:0]         tables;
+  logic [3*64*18-1:0]         tables;
 
   // burst context per slot, with hI - hQ and hI + hQ of each tap
   for (genvar t = 0; t < 4; t++) begin : gen_context_tap
@@ -254,7 +254,6 @@ module mud_bmu #(
     .half_stage2_delay (half_stage2_delay),
     .user_a_stage3     (user_a_stage3),
     .user_b_stage3     (user_b_stage3),
-    .half_stage3       (half_stage3),
     .metric_branch     (metric_branch)
   );
 

@@ -7,21 +7,20 @@ module mud_bmu_metric #(
   input  logic                                clk,
   input  logic                                reset_sync,
   input  logic                                scan_en,
-  input  logic [3*64*19-1:0]                  tables,
+  input  logic [3*64*18-1:0]                  tables,
   input  logic                                valid_stage2_delay,
   input  logic [1:0]                          slot_stage2_delay,
   input  logic                                dir_stage2_delay,
   input  logic [HALF_BITS-1:0]                half_stage2_delay,
   input  logic [16*19-1:0]                    user_a_stage3,
   input  logic [4*ROW_GROUPS*19-1:0]          user_b_stage3,
-  input  logic [HALF_BITS-1:0]                half_stage3,
   output logic [16*STATES_PER_CYCLE*8-1:0]    metric_branch
 );
 
   logic [2:0]       slot_select;
-  logic [64*19-1:0] slot_table;
-  logic [64*19-1:0] view;
-  logic [64*19-1:0] energy_view_stage3;
+  logic [64*18-1:0] slot_table;
+  logic [64*18-1:0] view;
+  logic [64*18-1:0] energy_view_stage3;
   logic             view_clock;
 
   // symbol code to quadrant index
@@ -49,12 +48,24 @@ module mud_bmu_metric #(
     return (((f3 - f2) & 3) << 4) | (((-f2) & 3) << 2) | ((f1 - f2) & 3);
   endfunction
 
+  // Half h moves the user B quadrant of every row on by ROW_GROUPS h. That
+  // moves the low field of a forward index, or the high field of a backward
+  // index, by the same amount.
+  function automatic int view_index(input int f, input int direction, input int turn);
+    int backward;
+    backward = backward_index(f);
+    if (direction != 0) begin
+      return ((((backward >> 4) + turn) & 3) << 4) | (backward & 15);
+    end
+    return (f & 60) | ((f + turn) & 3);
+  endfunction
+
   // The distance user_a + user_b + energy lies between -2 and 2^20 - 257, so
   // 20 bits are exact, and bits 19 to 8 are all zeros inside the clip window
   // and all ones below it. After a carry-save step those upper bits are tested
   // for 0 and -1 without carry propagation, for either carry out of the low
   // byte.
-  function automatic logic [7:0] branch_metric(input logic [18:0] user_a, input logic [18:0] user_b, input logic [18:0] energy);
+  function automatic logic [7:0] branch_metric(input logic [18:0] user_a, input logic [18:0] user_b, input logic [17:0] energy);
     logic [19:0] x;
     logic [19:0] y;
     logic [19:0] z;
@@ -90,23 +101,33 @@ module mud_bmu_metric #(
     return negative ? 8'd255 : (window ? ~low[7:0] : 8'd0);
   endfunction
 
-  // energy table of the slot, in forward or backward order, loaded for a half
+  // Energy table of the slot, permuted for the direction and half of the
+  // cycle, so that each position finds its energy at the index of its forward
+  // hypothesis in half 0.
   assign slot_select[0] = slot_stage2_delay == 2'd0;
   assign slot_select[1] = slot_stage2_delay == 2'd1;
   assign slot_select[2] = slot_stage2_delay == 2'd2;
-  assign slot_table = ({64*19{slot_select[0]}} & tables[0*64*19 +: 64*19])
-                    | ({64*19{slot_select[1]}} & tables[1*64*19 +: 64*19])
-                    | ({64*19{slot_select[2]}} & tables[2*64*19 +: 64*19]);
+  assign slot_table = ({64*18{slot_select[0]}} & tables[0*64*18 +: 64*18])
+                    | ({64*18{slot_select[1]}} & tables[1*64*18 +: 64*18])
+                    | ({64*18{slot_select[2]}} & tables[2*64*18 +: 64*18]);
 
   for (genvar f = 0; f < 64; f++) begin : gen_view
-    localparam int BACKWARD = backward_index(f);
+    logic [17:0] choice [2*HALF_CYCLES];
 
-    assign view[19*f +: 19] = dir_stage2_delay ? slot_table[19*BACKWARD +: 19] : slot_table[19*f +: 19];
+    for (genvar d = 0; d < 2; d++) begin : gen_direction
+      for (genvar h = 0; h < HALF_CYCLES; h++) begin : gen_half
+        localparam int INDEX = view_index(f, d, ROW_GROUPS * h);
+
+        assign choice[HALF_CYCLES*d+h] = slot_table[18*INDEX +: 18];
+      end
+    end
+
+    assign view[18*f +: 18] = choice[{dir_stage2_delay, half_stage2_delay}];
   end
 
   mud_clock_gate u_view_gate (
     .clock      (clk),
-    .enable     ((valid_stage2_delay && half_stage2_delay == '0) || reset_sync),
+    .enable     (valid_stage2_delay || reset_sync),
     .test_enable(scan_en),
     .gated_clock(view_clock)
   );
@@ -115,22 +136,15 @@ module mud_bmu_metric #(
     energy_view_stage3 <= view;
   end
 
-  // stage 4, one metric per position
+  // stage 4, one metric per position from a fixed entry of the view
   for (genvar j = 0; j < STATES_PER_CYCLE; j++) begin : gen_row
     for (genvar i = 0; i < 16; i++) begin : gen_column
       localparam int USER_A = 4 * (j & 3) + (i & 3);
       localparam int USER_B = 4 * (j >> 2) + (i >> 2);
-
-      logic [18:0] energy_choice [HALF_CYCLES];
-
-      for (genvar h = 0; h < HALF_CYCLES; h++) begin : gen_half
-        localparam int INDEX = forward_index(STATES_PER_CYCLE * h + j, i);
-
-        assign energy_choice[h] = energy_view_stage3[19*INDEX +: 19];
-      end
+      localparam int INDEX = forward_index(j, i);
 
       always_ff @(posedge clk) begin
-        metric_branch[8*(16*j+i) +: 8] <= branch_metric(user_a_stage3[19*USER_A +: 19], user_b_stage3[19*USER_B +: 19], energy_choice[half_stage3]);
+        metric_branch[8*(16*j+i) +: 8] <= branch_metric(user_a_stage3[19*USER_A +: 19], user_b_stage3[19*USER_B +: 19], energy_view_stage3[18*INDEX +: 18]);
       end
     end
   end

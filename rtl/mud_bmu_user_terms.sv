@@ -82,17 +82,19 @@ module mud_bmu_user_terms #(
     .gated_clock(user_b_clock)
   );
 
+  // Row group g of half h has the user B quadrant ROW_GROUPS h + g, and -2 c(t, s)
+  // for quadrants 0 to 3 is -2p, +2m, +2p and -2m.
   assign row_b_term[0] = -twice_sum[2];
   assign row_b_term[1] = twice_difference[2];
-  assign row_b_term[2] = -twice_difference[2];
-  assign row_b_term[3] = twice_sum[2];
+  assign row_b_term[2] = twice_sum[2];
+  assign row_b_term[3] = -twice_difference[2];
 
   for (genvar g = 0; g < ROW_GROUPS; g++) begin : gen_user_b
-    logic [1:0]         row_code;
+    logic [1:0]         row_quadrant;
     logic signed [18:0] row_b;
 
-    assign row_code = 2'(ROW_GROUPS * half_stage2_delay + g);
-    assign row_b = row_b_term[row_code];
+    assign row_quadrant = 2'(ROW_GROUPS * half_stage2_delay + g);
+    assign row_b = row_b_term[row_quadrant];
 
     for (genvar i = 0; i < 4; i++) begin : gen_column
       logic signed [18:0] value;

@@ -8,7 +8,7 @@ module mud_energy_builder (
   input  logic [107:0]       slot_sum,
   input  logic [11:0]        slot_shift,
   output logic [2:0]         context_ready,
-  output logic [3*64*19-1:0] tables
+  output logic [3*64*18-1:0] tables
 );
 
   logic [2:0]         pending;
@@ -41,7 +41,7 @@ module mud_energy_builder (
   logic [3:0]         build_shift_stage2;
   logic [4*21-1:0]    build_square_stage2;
 
-  logic [37:0]        value;
+  logic [35:0]        value;
 
   // requests are served in slot order after the last one built, which is arrival order
   assign next_slot = (build_slot == 2'd2) ? 2'd0 : build_slot + 2'd1;
@@ -170,25 +170,25 @@ module mud_energy_builder (
   end
 
   // Stage 3 adds, shifts and clamps into the table. An energy is at most 2^20,
-  // so only shifts 0 and 1 can leave a value above 2^19 - 1, which is clamped.
-  // The user terms together are above -2^19, so every hypothesis that uses a
-  // clamped energy has a distance above 255 either way.
+  // so only shifts 0 to 2 can leave a value above 2^18 - 1, which is clamped.
+  // The user terms together are at least -245760, so every hypothesis that
+  // uses a clamped energy has a distance above 255 either way.
   for (genvar e = 0; e < 2; e++) begin : gen_clamp
     logic [20:0] energy;
-    logic [18:0] shifted;
+    logic [17:0] shifted;
     logic        saturate;
 
     assign energy = build_square_stage2[21*(2*e) +: 21] + build_square_stage2[21*(2*e+1) +: 21];
-    assign shifted = 19'(energy >> build_shift_stage2);
-    assign saturate = (build_shift_stage2 == 4'd0 && energy[20:19] != 2'b00) || (build_shift_stage2 == 4'd1 && energy[20]);
-    assign value[19*e +: 19] = saturate ? 19'h7FFFF : shifted;
+    assign shifted = 18'(energy >> build_shift_stage2);
+    assign saturate = (build_shift_stage2 == 4'd0 && energy[20:18] != 3'b000) || (build_shift_stage2 == 4'd1 && energy[20:19] != 2'b00) || (build_shift_stage2 == 4'd2 && energy[20]);
+    assign value[18*e +: 18] = saturate ? 18'h3FFFF : shifted;
   end
 
   // one table per slot, with one clock gate per pair of entries and no load multiplexers
   for (genvar s = 0; s < 3; s++) begin : gen_table
     for (genvar k = 0; k < 32; k++) begin : gen_pair
       logic        pair_clock;
-      logic [37:0] pair;
+      logic [35:0] pair;
 
       mud_clock_gate u_gate (
         .clock      (clk),
@@ -201,7 +201,7 @@ module mud_energy_builder (
         pair <= value;
       end
 
-      assign tables[19*(64*s+2*k) +: 38] = pair;
+      assign tables[18*(64*s+2*k) +: 36] = pair;
     end
   end
 
