@@ -45,8 +45,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 # The stock adder map and the generic ABC pass gave slow carry chains at this size.
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
-# The area script (map with the clock as delay target) placed at -80.6 ps and 96,856
-# cells where the speed script gave -154.2 ps and 102,675 cells on the same RTL.
+# The area script (map with the clock as delay target) placed the same RTL at -80.6 ps
+# and 96,856 cells, where the speed script gave -203.5 ps and 104,721 cells.
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 941
 

@@ -14,17 +14,20 @@ RTL of commit a9e9494, run 3 through detailed placement.
      - Speed script (run 3a)
      - Area script (run 3)
    * - cells after synthesis
-     - see runs/README.rst
+     - 96,352
      - 93,394
-   * - cells after placement
-     - see runs/README.rst
-     - 96,871
+   * - cells after global placement
+     - 104,721
+     - 96,856
    * - core (um)
      - 
      - 226.80 x 162.00
    * - worst setup slack (ps), global placement
-     - see runs/README.rst
+     - -203.5
      - -80.6
+   * - total negative slack (ns), global placement
+     - -205.7
+     - -17.0
    * - worst setup slack (ps), detailed placement
      - 
      - -79.0
@@ -32,13 +35,24 @@ RTL of commit a9e9494, run 3 through detailed placement.
      - 
      - -16.7
    * - SLVT share
-     - 
+     - 5.5%
      - 5.5%
    * - routing overflow after global route
      - 
      - none, 28.1% of M2 to M7 used
 
-Worst slack of each stage after detailed placement (``scripts/placed_timing.tcl``):
+The speed script lost on every stage. Its global placement, stage by stage:
+
+.. code-block:: text
+
+   bmu_stage3    5067 pins     -60.5 ps
+   bmu_stage4    3072 pins    -203.5 ps
+   bmu_builder  10986 pins     -84.7 ps
+   acs           8391 pins    -148.0 ps
+   llr_stage1     492 pins    -107.0 ps
+
+Worst slack of each stage of the area script's run after detailed placement
+(``scripts/placed_timing.tcl``):
 
 .. code-block:: text
 
