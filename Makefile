@@ -62,8 +62,32 @@ ci: check_flow check_floorplan
 test:
 	$(PYTHON) -m pytest -q tests
 	signoff run signoff/gooding_mud.toml --only lock,design,bench,mutants
+	$(MAKE) check_reset
 	$(MAKE) ci
 	signoff run signoff/gooding_mud.toml --early $(PLACED)
 
 clean:
 	rm -rf $(WORK_HOME)
+
+# The project's own checks read the results that are there and start no flow stage.
+# A missing database or report fails the check.
+CHECKS := $(CURDIR)/build/checks
+REPORTS := $(WORK_HOME)/reports/asap7/gooding_mud/base
+CHECK_DB ?= $(RESULTS)/3_5_place_dp.odb
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBERTY = $(wildcard $(NLDM)/asap7sc7p5t_*_LVT_SS_*.lib*) $(wildcard $(NLDM)/asap7sc7p5t_*_SLVT_SS_*.lib*)
+
+.PHONY: check_reset check_scan check_vt check_fanout
+
+check_reset:
+	$(PYTHON) scripts/reset_xcheck.py --work $(CHECKS)/reset_xcheck
+
+check_scan:
+	$(PYTHON) scripts/scan_shift.py --odb $(CHECK_DB) --chains $(REPORTS)/scan_chains.txt \
+		--liberty $(CELL_LIBERTY) --work $(CHECKS)/scan_shift
+
+check_vt:
+	$(PYTHON) scripts/vt_share.py $(CHECK_DB) --work $(CHECKS)/vt_share
+
+check_fanout:
+	$(PYTHON) scripts/register_fanout.py $(CHECK_DB) --work $(CHECKS)/register_fanout

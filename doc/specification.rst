@@ -578,3 +578,74 @@ Timing budget
        logic than other stages
    * - BMU and LLR stages
      - even, within 120 ps of each other
+
+Size
+----
+
+The statement of work plans about 48,000 cells. The RTL at S = 8 maps to
+71,178 cells with Yosys and ``abc -D 941`` alone, and to about 93,000 in the
+flow, whose mapping buffers for the slow corner and whose scan flops are
+larger. The branch-metric unit takes about 51,000 of the 71,000. Each cycle
+it forms 128 three-operand sums of 20 bits with their clips, and it keeps
+three energy tables and a registered view, so it is 2.5 times the plan's
+estimate. S = 4 maps to 54,119 cells but takes 8 cycles per step, twice the
+specification's limit of 4.1, so S = 8 is kept. The figures and the runs
+that made them are in ``runs/``.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as wide as it is tall, at 56%
+utilization counted over standard cells and macros at the floorplan, and
+is derived by ``flow/floorplan.py`` from the synthesized netlist with each
+flop counted at the size of its scan twin. Run 3 gave 12,470 um2 of cells
+and 8,086 um2 of macros, so
+
+.. code-block:: text
+
+   core area = (12,470 + 8,086) / 0.56 = 36,707 um2
+   height    = sqrt(36,707 / 1.4)       = 162.0 um
+   width     = 1.4 x 162.0               = 226.8 um
+
+rounded to the placement grid. The die extends 0.54 um, one rail pitch,
+beyond the core on every side, so that the rails on the core edge reach
+the straps. The outline is fixed at RTL freeze.
+
+Data flows from west to east. The sample buffers sit in a row on the north
+edge at the west, the forward metric store on the north edge at the east,
+and the tap memory in the south-west corner next to the AHB-Lite pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - north edge, west
+     - three sample buffers, one alone against the west edge and a pair
+       back to back, pins facing the logic
+   * - west edge
+     - intake, next to the sample stream pins
+   * - west and centre, below the buffers
+     - branch-metric unit
+   * - centre and north-east, below the store
+     - compare-select array
+   * - north edge, east
+     - forward metric store, two back-to-back pairs, pins facing the logic
+   * - east edge
+     - LLR unit, next to the LLR stream pins
+   * - south-west corner
+     - control and tap memory, next to the AHB-Lite pins
+   * - north edge, centre
+     - ``clk``, ``rst_n``, test and scan pins
+
+Every macro keeps R0 or MY, since its pins lie on M4 along one vertical
+edge, and sits flush with the core edge or with another macro. A macro
+against the core edge has its pins on the far side. A gap that pins face
+is at least 18 um wide, so that its rows keep taps after 2 um halos and
+have room for the hold buffers that every memory input needs. The channels
+that two pin edges share are about 31 um wide.
+
+The supply grid has rails on M1 and M2, straps on M5 (0.12 um at 5.4 um)
+and M6 (0.288 um at 5.4 um), and a mesh on M8 (horizontal) and M9
+(vertical), 1.6 um at 10.8 um, with the supply pins on M9. Signals route on
+M2 to M7.

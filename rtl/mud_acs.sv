@@ -220,7 +220,9 @@ module mud_acs #(
       logic [11:0] metric [S];
 
       always_ff @(posedge metric_clock) begin
-        metric <= winner;
+        for (int j = 0; j < S; j++) begin
+          metric[j] <= winner[j];
+        end
       end
 
       for (genvar j = 0; j < S; j++) begin : gen_state
@@ -255,7 +257,9 @@ module mud_acs #(
   end
 
   always_ff @(posedge clk) begin
-    offset_partial <= partial_best;
+    for (int g = 0; g < 4; g++) begin
+      offset_partial[g] <= partial_best[g];
+    end
     offset_best <= step_best;
     for (int s = 0; s < 16; s++) begin
       store_write_data[8*s +: 8] <= offset[s][7:0];

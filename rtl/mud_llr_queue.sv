@@ -28,12 +28,14 @@ module mud_llr_queue #(
   logic                    output_valid;
   logic [40:0]             output_beat;
   logic                    advance;
+  logic                    load;
   logic                    from_entries;
   logic                    store;
 
   // m_axis_tready drives these enables directly, with no register in between
   assign pop = m_axis_tvalid && m_axis_tready;
   assign advance = !output_valid || pop;
+  assign load = advance && (count != '0 || push);
   assign from_entries = advance && count != '0;
   assign store = push && !(advance && count == '0);
 
@@ -45,9 +47,19 @@ module mud_llr_queue #(
     end
   end
 
+  // Last and tuser are reset and load only a real beat, so that they are
+  // never unknown after reset.
   always_ff @(posedge clk) begin
-    if (advance) begin
-      output_beat <= (count != '0) ? entry[head] : push_beat;
+    if (reset_sync) begin
+      output_beat[40:32] <= '0;
+    end else if (load) begin
+      output_beat[40:32] <= (count != '0) ? entry[head][40:32] : push_beat[40:32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      output_beat[31:0] <= (count != '0) ? entry[head][31:0] : push_beat[31:0];
     end
   end
 

@@ -1,0 +1,74 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Timing is
+setup at SS in ``func`` with placement parasitics and ideal clocks,
+measured by ``scripts/placed_timing.tcl`` unless a record says otherwise.
+Hold is before any hold repair. Area is the standard-cell area that the
+placer reports, macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Change
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 1 (r02)
+     - first RTL
+     - stock speed script
+     - global placement
+     - -415.5
+     - 
+     - 
+     - 
+     - not run
+     - 91,820 synthesized
+     - 
+   * - 2 (r02)
+     - energy view registered
+     - 
+     - global placement
+     - -154.2
+     - -101.2
+     - -13.9
+     - none
+     - not run
+     - 102,675
+     - 21,943
+   * - 3a (r03)
+     - a9e9494
+     - speed script, for comparison
+     - global placement
+     - -203.5
+     - -205.7
+     - 
+     - 
+     - not run
+     - 104,721
+     - 22,112
+   * - 3 (r03)
+     - a9e9494
+     - ABC area script
+     - detailed placement
+     - -79.0
+     - -16.7
+     - 
+     - none
+     - not run
+     - 96,871
+     - 21,071
+
+Records:
+
+- ``r01_trial_synthesis.rst``: cell count per unit at S = 8 and S = 4, and
+  the choice of S.
+- ``r02_first_placements.rst``: runs 1 and 2, the branch-metric selects.
+- ``r03_synthesis_script.rst``: runs 3a and 3, the ABC script.

@@ -1,0 +1,141 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+LIMIT = 24
+UNITS = ("u_bmu", "u_acs", "u_llr")
+REGISTER = re.compile(r"^S?DFF|^SDF")
+REGISTER_OUTPUTS = ("Q", "QN")
+BUFFER = re.compile(r"^(BUF|HB)")
+SHOWN = 10
+
+
+class CheckError(Exception):
+    pass
+
+
+def def_of(design, work):
+    if design.suffix != ".odb":
+        return design
+    work.mkdir(parents=True, exist_ok=True)
+    path = work / (design.stem + ".def")
+    script = work / "write_def.tcl"
+    path.unlink(missing_ok=True)
+    script.write_text(f"read_db {design.resolve()}\nwrite_def {path.resolve()}\n")
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
+                            capture_output=True, text=True, check=False)
+    if result.returncode != 0 or not path.is_file():
+        raise CheckError(f"openroad could not write a DEF of {design}: {(result.stdout + result.stderr)[-300:]}")
+    return path
+
+
+def section(text, name, path):
+    match = re.search(rf"^\s*{name}\s+(\d+)\s*;(.*?)^\s*END\s+{name}", text, re.M | re.S)
+    if not match:
+        raise CheckError(f"no {name} section in {path}")
+    statements = [statement.split() for statement in match.group(2).split(";")]
+    statements = [words for words in statements if words]
+    if any(words[0] != "-" or len(words) < 2 for words in statements):
+        raise CheckError(f"cannot read the {name} section of {path}")
+    if len(statements) != int(match.group(1)):
+        raise CheckError(f"{path} declares {match.group(1)} {name.lower()} and lists {len(statements)}")
+    return statements
+
+
+def read_design(path):
+    text = open(path).read()
+    masters = {words[1]: words[2] for words in section(text, "COMPONENTS", path)}
+    nets = {}
+    pin_net = {}
+    for words in section(text, "NETS", path):
+        pins = []
+        index = 2
+        while index < len(words) and words[index] == "(":
+            if index + 3 >= len(words) or words[index + 3] != ")":
+                raise CheckError(f"cannot read the net {words[1]} in {path}")
+            pins.append((words[index + 1], words[index + 2]))
+            index += 4
+        nets[words[1]] = pins
+        for pin in pins:
+            pin_net[pin] = words[1]
+    return masters, nets, pin_net
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# sinks reached through buffers that the flow inserted
+def leaf_sinks(net, driver, masters, nets, pin_net, visited):
+    count = 0
+    for component, pin in nets[net]:
+        if (component, pin) == driver:
+            continue
+        if component != "PIN" and BUFFER.match(masters.get(component, "")) and pin == "A":
+            output = pin_net.get((component, "Y"))
+            if output and output not in visited:
+                visited.add(output)
+                count += leaf_sinks(output, (component, "Y"), masters, nets, pin_net, visited)
+                continue
+        count += 1
+    return count
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design", type=pathlib.Path, help="placed database (.odb) or DEF")
+    parser.add_argument("--limit", type=int, default=LIMIT)
+    parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build" / "checks" / "register_fanout")
+    arguments = parser.parse_args()
+
+    try:
+        if not arguments.design.is_file():
+            raise CheckError(f"missing {arguments.design}")
+        masters, nets, pin_net = read_design(def_of(arguments.design, arguments.work))
+    except (CheckError, OSError) as error:
+        print(f"FAIL register fanout: {error}")
+        return 1
+
+    unit_pattern = re.compile(rf"^({'|'.join(UNITS)})[./]")
+    own = []
+    through = []
+    registers = 0
+    for component, master in masters.items():
+        if not REGISTER.match(master) or not unit_pattern.match(plain(component)):
+            continue
+        registers += 1
+        for pin in REGISTER_OUTPUTS:
+            net = pin_net.get((component, pin))
+            if net is None:
+                continue
+            driver = (component, pin)
+            own.append((sum(1 for entry in nets[net] if entry != driver), plain(component), pin))
+            through.append((leaf_sinks(net, driver, masters, nets, pin_net, {net}), plain(component), pin))
+    if not registers:
+        print(f"FAIL register fanout: no register of {', '.join(UNITS)} in {arguments.design}")
+        return 1
+
+    own.sort(key=lambda entry: (-entry[0], entry[1]))
+    through.sort(key=lambda entry: (-entry[0], entry[1]))
+    over = [entry for entry in own if entry[0] > arguments.limit]
+    for sinks, name, pin in over or own[:SHOWN]:
+        print(f"{sinks:5d} sinks  {name} {pin}")
+    for sinks, name, pin in through[:SHOWN]:
+        print(f"{sinks:5d} sinks through buffers  {name} {pin}")
+
+    worst, name, _ = own[0]
+    if over:
+        print(f"FAIL register fanout: {len(over)} of {registers} registers drive more than {arguments.limit} sinks, "
+              f"worst {worst} ({name}); through buffers {through[0][0]}")
+        return 1
+    print(f"PASS register fanout: worst {worst} sinks ({name}) of {registers} registers, limit {arguments.limit}; "
+          f"through buffers {through[0][0]}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
