@@ -66,9 +66,22 @@ placer reports, macros included.
      - 96,871
      - 21,071
 
+   * - 4 (r04)
+     - ad4a997
+     - fixed view permutations, R1 compare, setup repair after detailed placement
+     - detailed placement
+     - -2.4
+     - -0.0025
+     - 
+     - none
+     - not run
+     - 93,227
+     - 20,520
+
 Records:
 
 - ``r01_trial_synthesis.rst``: cell count per unit at S = 8 and S = 4, and
   the choice of S.
 - ``r02_first_placements.rst``: runs 1 and 2, the branch-metric selects.
 - ``r03_synthesis_script.rst``: runs 3a and 3, the ABC script.
+- ``r04_placed_timing.rst``: run 4, placement within 5% of the period.

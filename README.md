@@ -9,24 +9,30 @@ macros. Sixteen copies sit on the demodulator die.
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the design after global placement: memories in black with
+The picture shows the design after detailed placement (run 4): memories in black with
 their pin edge in yellow, flops coloured by unit (BMU blue, ACS red, LLR
 green, intake orange, control purple) and other cells grey.
 
 ## Targets and results
 
-The design is not signed off. It has reached global placement, and the
-figures below come from the runs named beside them (records in `runs/`).
+The design is not signed off. It has been taken through detailed
+placement. Each figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| throughput, 512-symbol bursts | at most 4.1 cycles per step | 4.0156 | bench workload, a7c74fb |
-| testbench against the model | bit for bit | 11 of 11 runs pass | signoff bench, a7c74fb |
-| setup at SS, func, after placement | within 5% of 941 ps (WNS no worse than -47 ps) | open | see runs/README.rst |
-| cells | about 48,000 (limit file ceiling 96,000) | open | see runs/README.rst |
-| outline | 1.4:1 at 56% utilization | open | see runs/README.rst |
-| SLVT share | at most 32% of cells | open | see runs/README.rst |
-| routing, clock tree, IR drop, DRC, LVS | specification's limits | not run yet | |
+| throughput, 512-symbol bursts | at most 4.1 cycles per step | 4.0156 | signoff bench, ebe15a5 |
+| throughput, short bursts | reported | 5.035 | signoff bench, ebe15a5 |
+| testbench against the model | bit for bit | 11 of 11 runs pass | signoff bench, ebe15a5 |
+| mutants | the specification's bars | pass, 4 survivors listed in runs/ | signoff mutants, a7c74fb |
+| coverage | 90% of lines and branches | pass | signoff coverage, a7c74fb |
+| setup at SS, func, after placement | WNS no worse than -47 ps (5% of 941 ps) | -2.4 ps, TNS -2.5 ps, ideal clocks | run 4, ad4a997 |
+| cells | about 48,000 | 90,648 after synthesis, 93,227 placed (71,178 in a plain mapping) | run 4, r01 |
+| outline | 1.4:1 at 56% utilization | 224.15 x 160.11 um core at 55.92% | run 4 |
+| SLVT share | at most 32% of cells | 8.01% | run 4, `make check_vt` |
+| register fanout after placement (BMU, ACS, LLR) | at most 24 sinks | 18 | run 4, `make check_fanout` |
+| scan chains | 16, balanced, each shifts | 15 x 732 or 733 on clk, 198 on hclk, all shift | run 3, `make check_scan` |
+| four-state reset | no unknown control output after reset | pass | `make check_reset`, ebe15a5 |
+| clock tree, routing, IR drop, DRC, LVS, sign-off timing | the specification's limits | not run yet | |
 
 ## Layout of the repository
 
@@ -55,8 +61,10 @@ Only `SIGNOFF PASS` from `signoff run signoff/gooding_mud.toml` is sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, `signoff --only lock,design,bench,mutants`, the flow through global placement with its checks, and `signoff --early` on the placed database |
+| `make test` | the test command: all pytest tests, `signoff --only lock,design,bench,mutants`, the four-state reset check, the flow through global placement with its checks, and `signoff --early` on the placed database |
 | `make synth`, `make floorplan`, `make global_place`, `make place` | flow stages, in `build/flow/` |
+| `make timing_report STAGE=3_5_place_dp` | setup, worst slack by pipeline stage and SLVT share of a stage's database |
+| `make check_reset`, `check_scan`, `check_vt`, `check_fanout` | the project's own checks of what `signoff` does not measure |
 | `python3 model/gen_cases.py` | rewrites `tests/cases/` |
 | `scripts/unit_cells.sh 8 build/cells/s8` | cell count of each unit |
 
