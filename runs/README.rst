@@ -85,3 +85,12 @@ Records:
 - ``r02_first_placements.rst``: runs 1 and 2, the branch-metric selects.
 - ``r03_synthesis_script.rst``: runs 3a and 3, the ABC script.
 - ``r04_placed_timing.rst``: run 4, placement within 5% of the period.
+- ``r05_function_checks.rst``: testbench, coverage and mutants, with the
+  surviving mutants.
+
+``make test`` from a clean clone of commit 734592d, as ``.ci/run`` calls
+it, took 14 minutes at 8 threads and passed: 205 tests, design, bench and
+mutants, the four-state reset check, the flow through global placement
+with its checks (die 225.99 x 161.73 um, utilization 55.94%, chains of 651
+or 652 flops and one of 198), and ``signoff --early`` (placement,
+constrained, exceptions and sdc pass).

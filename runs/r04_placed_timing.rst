@@ -82,8 +82,22 @@ netlist. Clocks are still ideal: the tree, its skew and hold repair come
 next. ``make check_vt`` gives 8.01% SLVT and ``make check_fanout`` a worst
 register net of 18 sinks.
 
-The global route used for congestion had no overflow on any layer. No
-congestion picture was drawn, since the map is empty of overflow and the
-flow's image writer did not produce files on this machine.
+The global route used for congestion had no overflow on any layer:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              717395        336181           46.86%             0 /  0 /  0
+   M3              971549        374455           38.54%             0 /  0 /  0
+   M4              747607        258408           34.56%             0 /  0 /  0
+   M5              802503        107940           13.45%             0 /  0 /  0
+   M6              569347        107375           18.86%             0 /  0 /  0
+   M7              665872         15065            2.26%             0 /  0 /  0
+   Total          4474273       1199424           26.81%             0 /  0 /  0
+
+No congestion picture was drawn. OpenROAD's heat map dump
+(``gui::dump_heatmap``) reported the routing map as not populated in a
+session without the GUI, and its image writer wrote no file on this
+machine.
 
 .. image:: r04_layout.png

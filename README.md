@@ -23,7 +23,7 @@ placement. Each figure names the run that made it (records in `runs/`).
 | throughput, 512-symbol bursts | at most 4.1 cycles per step | 4.0156 | signoff bench, ebe15a5 |
 | throughput, short bursts | reported | 5.035 | signoff bench, ebe15a5 |
 | testbench against the model | bit for bit | 11 of 11 runs pass | signoff bench, ebe15a5 |
-| mutants | the specification's bars | pass, 4 survivors listed in runs/ | signoff mutants, a7c74fb |
+| mutants | the specification's bars | pass, 5 survivors explained in runs/r05 | signoff mutants, 734592d |
 | coverage | 90% of lines and branches | pass | signoff coverage, a7c74fb |
 | setup at SS, func, after placement | WNS no worse than -47 ps (5% of 941 ps) | -2.4 ps, TNS -2.5 ps, ideal clocks | run 4, ad4a997 |
 | cells | about 48,000 | 90,648 after synthesis, 93,227 placed (71,178 in a plain mapping) | run 4, r01 |
@@ -61,7 +61,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/gooding_mud.toml` is sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: all pytest tests, `signoff --only lock,design,bench,mutants`, the four-state reset check, the flow through global placement with its checks, and `signoff --early` on the placed database |
+| `make test` | the test command (14 minutes at 8 threads from a clean clone): all pytest tests, `signoff --only lock,design,bench,mutants`, the four-state reset check, the flow through global placement with its checks, and `signoff --early` on the placed database |
 | `make synth`, `make floorplan`, `make global_place`, `make place` | flow stages, in `build/flow/` |
 | `make timing_report STAGE=3_5_place_dp` | setup, worst slack by pipeline stage and SLVT share of a stage's database |
 | `make check_reset`, `check_scan`, `check_vt`, `check_fanout` | the project's own checks of what `signoff` does not measure |
