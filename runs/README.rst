@@ -78,6 +78,29 @@ placer reports, macros included.
      - 93,227
      - 20,520
 
+   * - 5a (r06)
+     - ad4a997
+     - stock clock tree, clock wires on M5, no repair
+     - clock tree
+     - -184.6
+     - -55.7
+     - 
+     - 
+     - not run
+     - 
+     - 21,134
+   * - 5 (r06)
+     - ad4a997
+     - stock clock tree and the flow's repair
+     - clock tree, repair stopped
+     - -49.2
+     - -26.5
+     - 
+     - 
+     - not run
+     - 
+     - 
+
 Records:
 
 - ``r01_trial_synthesis.rst``: cell count per unit at S = 8 and S = 4, and
@@ -87,6 +110,8 @@ Records:
 - ``r04_placed_timing.rst``: run 4, placement within 5% of the period.
 - ``r05_function_checks.rst``: testbench, coverage and mutants, with the
   surviving mutants.
+- ``r06_clock_tree_baseline.rst``: runs 5 and 5a, the stock clock tree and
+  why it fails.
 
 ``make test`` from a clean clone of commit 734592d, as ``.ci/run`` calls
 it, took 14 minutes at 8 threads and passed: 205 tests, design, bench and

@@ -16,7 +16,7 @@ green, intake orange, control purple) and other cells grey.
 ## Targets and results
 
 The design is not signed off. It has been taken through detailed
-placement. Each figure names the run that made it (records in `runs/`).
+placement, and a stock clock tree has been tried on it. Each figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -32,7 +32,8 @@ placement. Each figure names the run that made it (records in `runs/`).
 | register fanout after placement (BMU, ACS, LLR) | at most 24 sinks | 18 | run 4, `make check_fanout` |
 | scan chains | 16, balanced, each shifts | 15 x 732 or 733 on clk, 198 on hclk, all shift | run 3, `make check_scan` |
 | four-state reset | no unknown control output after reset | pass | `make check_reset`, ebe15a5 |
-| clock tree, routing, IR drop, DRC, LVS, sign-off timing | the specification's limits | not run yet | |
+| clock tree | skew small enough to close 941 ps | stock tree: 357 ps skew, WNS -184.6 ps before repair; open | run 5a, r06 |
+| routing, IR drop, DRC, LVS, sign-off timing | the specification's limits | not run yet | |
 
 ## Layout of the repository
 
