@@ -36,7 +36,7 @@ register tree. Setup went from -2.4 ps with ideal clocks to -184.6 ps
 changed nothing.
 
 Run 5's repair after the tree reached -49.2 ps but left TNS at -26.5 ns
-over 2,715 endpoints after about an hour, so a repair cannot stand in for
+over 2,715 endpoints after half an hour, so a repair cannot stand in for
 a balanced tree.
 
 What the tree needs, for the next runs:
