@@ -252,7 +252,8 @@ data-phase registers behind ``hreadyout``, ``hresp`` and ``hrdata``.
        ``TAP_ADDR``. Read: the bits 63:32 latched by the last ``TAP_LO``
        read
 
-Other offsets read 0 and ignore writes, with an OKAY response.
+Other offsets read 0 and ignore writes, with an OKAY response. Register
+bits that the table does not name read 0.
 
 Tap word
 ~~~~~~~~
@@ -362,6 +363,11 @@ low, without waiting for a clock edge, so no beat is taken or given at any
 edge of ``clk`` while ``rst_n`` is low. Every burst in flight is dropped. After ``rst_n`` rises,
 ``s_axis_tready`` rises within four ``clk`` cycles, and the first beat
 after it starts a new burst.
+
+From the third edge of ``hclk`` after ``hresetn`` falls until it rises,
+``hreadyout`` is high and ``hresp`` is OKAY. Masters must drive IDLE while
+the bus is in reset. Before that third edge the two outputs are
+undefined.
 
 A fabric reset alone leaves the streams running. Bursts in flight use the
 taps that they read before the reset.
