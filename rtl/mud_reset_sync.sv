@@ -7,9 +7,9 @@ module mud_reset_sync (
 );
 
   logic [1:0] sync_stage;
-  logic       async_stage;
+  logic [2:0] async_stage;
 
-  // The port feeds the synchronizer as data and clears the flop below.
+  // The port feeds the first chain as data and clears the second one.
   /* verilator lint_off SYNCASYNCNET */
 
   // both edges synchronous
@@ -17,12 +17,12 @@ module mud_reset_sync (
     sync_stage <= {sync_stage[0], reset_n};
   end
 
-  // asserted at once, released one cycle after reset_sync
+  // asserted at once, released on the edge after reset_sync
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      async_stage <= 1'b0;
+      async_stage <= 3'b000;
     end else begin
-      async_stage <= sync_stage[1];
+      async_stage <= {async_stage[1:0], 1'b1};
     end
   end
 
@@ -30,6 +30,6 @@ module mud_reset_sync (
 
   // scan modes take the reset straight from the port
   assign reset_sync = test_mode ? !reset_n : !sync_stage[1];
-  assign reset_async = test_mode ? !reset_n : !async_stage;
+  assign reset_async = test_mode ? !reset_n : !async_stage[2];
 
 endmodule

@@ -112,6 +112,8 @@ Records:
   surviving mutants.
 - ``r06_clock_tree_baseline.rst``: runs 5 and 5a, the stock clock tree and
   why it fails.
+- ``r07_logic_checks.rst``: size, structure and crossings on placed and
+  synthesized netlists, and the reset synchronizer change they called for.
 
 ``make test`` from a clean clone of commit 734592d, as ``.ci/run`` calls
 it, took 14 minutes at 8 threads and passed: 205 tests, design, bench and
