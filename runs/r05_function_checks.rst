@@ -11,7 +11,7 @@ on commit 734592d (clean clone, as CI runs it):
    PASS  mutants      2 of 2 items passed, 159 s
    figures: bench_cycles_per_step=4.0156 bench_short_cycles_per_step=5.035
 
-Coverage was run once, on commit a7c74fb, and passed (4 of 4 items). The
+Coverage passed (4 of 4 items) on commits a7c74fb and 7c0e8fc. The
 only exclusion is the synchronizer bypass of ``mud_reset_sync``, which is
 used only in scan modes. Coverage joins CI at RTL freeze.
 

@@ -84,4 +84,4 @@ reason = "held stable from before the acknowledge rises until the next request"
 [[coverage.exclude]]
 module = "mud_reset_sync"
 text = ["test_mode ?"]
-reason = "the synchronizer bypass is used only in scan modes, which the scan shift simulation covers"
+reason = "the synchronizer bypass is used only in scan modes, which the functional testbench never enters; the scan shift simulation runs with it on but does not check it"

@@ -24,7 +24,7 @@ placement, and a stock clock tree has been tried on it. Each figure names the ru
 | throughput, short bursts | reported | 5.035 | signoff bench, ebe15a5 |
 | testbench against the model | bit for bit | 11 of 11 runs pass | signoff bench, ebe15a5 |
 | mutants | the specification's bars | pass, 5 survivors explained in runs/r05 | signoff mutants, 734592d |
-| coverage | 90% of lines and branches | pass | signoff coverage, a7c74fb |
+| coverage | 90% of lines and branches | pass | signoff coverage, 7c0e8fc |
 | setup at SS, func, after placement | WNS no worse than -47 ps (5% of 941 ps) | -2.4 ps, TNS -2.5 ps, ideal clocks | run 4, ad4a997 |
 | cells | about 48,000 | 90,648 after synthesis, 93,227 placed (71,178 in a plain mapping) | run 4, r01 |
 | outline | 1.4:1 at 56% utilization | 224.15 x 160.11 um core at 55.92% | run 4 |
