@@ -28,12 +28,64 @@ clocks at SS:
    tns max -55728.82
    wns max -184.62
 
-The registers behind clock gates arrive up to 357 ps after the ungated
-ones, because each gated branch adds the gate tree, the gate and its own
-subtree, and the builder does not balance these branches against the
-register tree. Setup went from -2.4 ps with ideal clocks to -184.6 ps
-(TNS -55.7 ns). ``-balance_levels`` is obsolete in this OpenROAD and
-changed nothing.
+The 357 ps of ``report_clock_latency`` mixes corners: its minimum comes
+from the fast corner. Late clock arrivals at SS, read pin by pin
+(``arrival_max_rise``), show the real spread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins at SS
+     - Count
+     - Earliest (ps)
+     - Median (ps)
+     - Latest (ps)
+   * - BMU registers
+     - 7,075
+     - 470
+     - 532
+     - 624
+   * - ACS registers
+     - 1,653
+     - 490
+     - 521
+     - 551
+   * - LLR registers
+     - 427
+     - 471
+     - 503
+     - 546
+   * - memories
+     - 16
+     - 498
+     - 535
+     - 558
+   * - clock gates in the BMU
+     - 105
+     - 293
+     - 441
+     - 518
+
+Insertion delay is about 530 ps, so the 5% derates alone put about 50 ps
+between the early and late arrival of a register. Registers behind a clock
+gate sit about 100 ps earlier than their ungated neighbours, because the
+builder balances each gate's subtree on its own. With the committed SDC
+read in ``func`` the worst path after the tree is in the LLR's first
+stage, which the early gated branch captures 134 ps before the ACS launches:
+
+.. code-block:: text
+
+   Startpoint: u_acs.llr_select[0]$_DFF_P_
+   Endpoint: u_llr.llr_column_pair_stage1[0][7]$_DFF_P_
+          538.7  538.7   clock network delay (propagated)
+          404.4 1345.4   clock network delay (propagated)
+                -137.0   slack (VIOLATED)
+
+Setup went from -2.4 ps with ideal clocks to -184.6 ps in the flow's
+constraints (TNS -55.7 ns). ``-balance_levels`` is obsolete in this
+OpenROAD and changed nothing. A trial that delayed each gate's clock input
+by buffers towards the ungated median moved the worst path by 6 ps only,
+and was not kept.
 
 Run 5's repair after the tree reached -49.2 ps but left TNS at -26.5 ns
 over 2,715 endpoints after half an hour, so a repair cannot stand in for
@@ -48,7 +100,9 @@ What the tree needs, for the next runs:
 - the memories' clock pins moved from the gate tree to the register tree;
 - the fabric clock kept to the control region in the south-west;
 - fewer clock gates where one gate serves many small groups (the energy
-  tables have 96 gates of 36 flops each).
+  tables have 96 gates of 36 flops each);
+- a shorter insertion delay, with a stronger trunk on M5 and M6, since
+  every 100 ps of insertion costs 10 ps of derate.
 
 .. list-table::
    :header-rows: 1
