@@ -115,8 +115,9 @@ Records:
 - ``r07_logic_checks.rst``: size, structure and crossings on placed and
   synthesized netlists, and the reset synchronizer change they called for.
 
-``make test`` from a clean clone of commit 734592d, as ``.ci/run`` calls
-it, took 14 minutes at 8 threads and passed: 205 tests, design, bench and
+``make test`` from a clean clone, as ``.ci/run`` calls it with an empty
+home folder, passed on commit 734592d in 14 minutes and on commit 7c0e8fc
+in 12.7 minutes, at 8 threads. On 734592d: 205 tests, design, bench and
 mutants, the four-state reset check, the flow through global placement
 with its checks (die 225.99 x 161.73 um, utilization 55.94%, chains of 651
 or 652 flops and one of 198), and ``signoff --early`` (placement,

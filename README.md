@@ -9,30 +9,32 @@ macros. Sixteen copies sit on the demodulator die.
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the design after detailed placement (run 4): memories in black with
-their pin edge in yellow, flops coloured by unit (BMU blue, ACS red, LLR
+The picture shows the design after detailed placement (run 4): memories
+in black with their pin edge in yellow, flops coloured by unit (BMU blue, ACS red, LLR
 green, intake orange, control purple) and other cells grey.
 
 ## Targets and results
 
 The design is not signed off. It has been taken through detailed
-placement, and a stock clock tree has been tried on it. Each figure names the run that made it (records in `runs/`).
+placement, and a stock clock tree has been tried on it. Each figure
+names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| throughput, 512-symbol bursts | at most 4.1 cycles per step | 4.0156 | signoff bench, ebe15a5 |
-| throughput, short bursts | reported | 5.035 | signoff bench, ebe15a5 |
-| testbench against the model | bit for bit | 11 of 11 runs pass | signoff bench, ebe15a5 |
+| throughput, 512-symbol bursts | at most 4.1 cycles per step | 4.0156 | signoff bench, 7c0e8fc |
+| throughput, short bursts | reported | 5.035 | signoff bench, 7c0e8fc |
+| testbench against the model | bit for bit | 11 of 11 runs pass | signoff bench, 7c0e8fc |
 | mutants | the specification's bars | pass, 5 survivors explained in runs/r05 | signoff mutants, 734592d |
 | coverage | 90% of lines and branches | pass | signoff coverage, 7c0e8fc |
 | setup at SS, func, after placement | WNS no worse than -47 ps (5% of 941 ps) | -2.4 ps, TNS -2.5 ps, ideal clocks | run 4, ad4a997 |
 | cells | about 48,000 | 90,648 after synthesis, 93,227 placed (71,178 in a plain mapping) | run 4, r01 |
 | outline | 1.4:1 at 56% utilization | 224.15 x 160.11 um core at 55.92% | run 4 |
 | SLVT share | at most 32% of cells | 8.01% | run 4, `make check_vt` |
+| crossings, size, structure | signoff's logic checks | pass (crossings on a synthesis of 7c0e8fc) | r07 |
 | register fanout after placement (BMU, ACS, LLR) | at most 24 sinks | 18 | run 4, `make check_fanout` |
-| scan chains | 16, balanced, each shifts | 15 x 732 or 733 on clk, 198 on hclk, all shift | run 3, `make check_scan` |
-| four-state reset | no unknown control output after reset | pass | `make check_reset`, ebe15a5 |
-| clock tree | skew small enough to close 941 ps | stock tree: 357 ps skew, WNS -184.6 ps before repair; open | run 5a, r06 |
+| scan chains | 16, balanced, each shifts | 16 chains, 9,972 flops, 198 on hclk, all shift | run 4, `make check_scan` |
+| four-state reset | no unknown control output after reset | pass | `make check_reset`, 7c0e8fc |
+| clock tree | designed for the floorplan, closing 941 ps | open; the stock tree gives about 530 ps of insertion with gated registers about 100 ps early, WNS -184.6 ps before repair | run 5a, r06 |
 | routing, IR drop, DRC, LVS, sign-off timing | the specification's limits | not run yet | |
 
 ## Layout of the repository
@@ -43,7 +45,7 @@ placement, and a stock clock tree has been tried on it. Each figure names the ru
 | `rtl/` | SystemVerilog, one module per file, top `gooding_mud` |
 | `sim/` | simulation models of the memory macros and the clock-gate cell |
 | `model/` | bit-exact Python reference model and the test-case generator |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, and the benches of the reset and scan checks |
 | `tests/` | model tests, check-script tests, generated cases in `tests/cases/` |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration, floorplan generator and hooks |
