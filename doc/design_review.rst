@@ -1,10 +1,10 @@
 Gooding-MUD design review
 =========================
 
-The plan was reviewed before design work against the statement of work,
-by working concrete cases through it. Each row gives a failing case, its
-severity, the fix now in the specification and the test or run that
-covers it. Runs are the plusargs runs of the top-level testbench
+The faults below were found in the plan by working concrete cases through
+it against the statement of work, R1 to R13 before design work and R14 to
+R17 in a second reading. Each row gives a failing case, its severity, the
+fix now in the specification and the test or run that covers it. Runs are the plusargs runs of the top-level testbench
 (``tb/gooding_mud_tb.sv``) and the model tests (``tests/test_model.py``).
 
 .. list-table::
