@@ -68,3 +68,14 @@ three energy tables of 64 entries of 19 bits with a registered view of the
 current table. The plan counted the branch-metric unit at 20,000 cells,
 which the additions alone exceed. No logic was added to reach a size and
 no function was cut.
+
+Inverters beside the flops
+--------------------------
+
+Run 4's netlist holds 9,899 ``INVx1`` cells beside 9,976 flops, which
+suggested one inverter on the only output (QN) of each kit flop. A trial
+synthesis mapped every flop to store its data inverted, so that the
+inverter would sit on D and ABC could merge it into the logic in front.
+It gave 90,011 cells and 10,003 ``INVx1`` against 90,648 and 9,899, so the
+inverters do not come from the flops' polarity, and the trial was not
+kept.
