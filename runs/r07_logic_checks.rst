@@ -36,3 +36,14 @@ On a synthesis of the changed RTL (``make synth``, database
 
 The testbench still passes (design 14 of 14, bench 15 of 15,
 bench_cycles_per_step 4.0156) and so does ``make check_reset``.
+
+Gate-level simulation of the same synthesis, with the database written
+after synthesis standing in for the final netlist:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 147 s
+
+Every testbench run passes on the synthesized netlist from random starts
+and from all ones. The scan flops are not yet in that netlist, since the
+flow swaps them after the floorplan.

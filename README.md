@@ -30,7 +30,7 @@ names the run that made it (records in `runs/`).
 | cells | about 48,000 | 90,648 after synthesis, 93,227 placed (71,178 in a plain mapping) | run 4, r01 |
 | outline | 1.4:1 at 56% utilization | 224.15 x 160.11 um core at 55.92% | run 4 |
 | SLVT share | at most 32% of cells | 8.01% | run 4, `make check_vt` |
-| crossings, size, structure | signoff's logic checks | pass (crossings on a synthesis of 7c0e8fc) | r07 |
+| crossings, size, structure, gate-level simulation | signoff's checks | pass (crossings and gatesim on a synthesis of 7c0e8fc) | r07 |
 | register fanout after placement (BMU, ACS, LLR) | at most 24 sinks | 18 | run 4, `make check_fanout` |
 | scan chains | 16, balanced, each shifts | 16 chains, 9,972 flops, 198 on hclk, all shift | run 4, `make check_scan` |
 | four-state reset | no unknown control output after reset | pass | `make check_reset`, 7c0e8fc |
