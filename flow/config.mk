@@ -81,3 +81,4 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
