@@ -11,7 +11,7 @@ PLACED := $(RESULTS)/3_3_place_gp.odb
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place global_place cts route final ci test check_flow check_floorplan timing_report clean
+.PHONY: synth floorplan place global_place cts route final ci test check_flow check_floorplan timing_report clean signoff own_checks
 
 # flow stages
 synth:
@@ -61,7 +61,7 @@ ci: check_flow check_floorplan
 # The flow stops after global placement here, so that a landing is judged in minutes.
 test:
 	$(PYTHON) -m pytest -q tests
-	signoff run signoff/gooding_mud.toml --only lock,design,bench,mutants
+	signoff run signoff/gooding_mud.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) check_reset
 	$(MAKE) ci
 	signoff run signoff/gooding_mud.toml --early $(PLACED)
@@ -91,3 +91,19 @@ check_vt:
 
 check_fanout:
 	$(PYTHON) scripts/register_fanout.py $(CHECK_DB) --work $(CHECKS)/register_fanout
+
+# sign-off
+# Every stage is rebuilt that is missing or older than its inputs, up to the GDS. The
+# command's verdict is kept while the project's own checks run, and both decide.
+FINAL_DB := $(RESULTS)/6_final.odb
+FINAL_SPEF := $(RESULTS)/6_final.spef
+
+signoff: final
+	status=0; signoff run signoff/gooding_mud.toml || status=$$?; \
+	$(MAKE) -k own_checks || status=1; \
+	exit $$status
+
+own_checks: check_reset check_floorplan
+	$(MAKE) check_fanout CHECK_DB=$(RESULTS)/3_5_place_dp.odb
+	$(MAKE) check_vt CHECK_DB=$(FINAL_DB)
+	$(MAKE) check_scan CHECK_DB=$(FINAL_DB)

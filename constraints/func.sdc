@@ -27,9 +27,11 @@ set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(SCAN_FREE)] && $::env(SCAN_FREE)} {
   # The flow leaves scan_en free, because a held scan_en switches off the scan-input
   # hold checks that the flow must repair. It settles between test patterns, so it
-  # gets the whole period of either clock here.
-  set_input_delay -clock clk 0 [get_ports scan_en]
-  set_input_delay -clock hclk 0 -add_delay [get_ports scan_en]
+  # gets the whole period of either clock here, counted from the mean clock arrival as
+  # for every other port. Counted from the clock's source it missed hold by 320 ps at
+  # every scan enable pin once the tree was built.
+  set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival hclk] 0 -add_delay [get_ports scan_en]
 } else {
   # held low in functional operation
   set_case_analysis 0 [get_ports scan_en]

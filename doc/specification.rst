@@ -609,7 +609,31 @@ and 8,086 um2 of macros, so
 
 rounded to the placement grid. The die extends 0.54 um, one rail pitch,
 beyond the core on every side, so that the rails on the core edge reach
-the straps. The outline is fixed at RTL freeze.
+the straps.
+
+The outline is fixed at RTL freeze. For the frozen RTL (commit 7c0e8fc)
+the generator reads 12,118 um2 of cells and 8,086 um2 of macros (run 8),
+which gives the frozen outline below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 225.99
+     - 161.73
+     - 36,550
+   * - core
+     - 224.91
+     - 160.65
+     - 36,132
+   * - utilization at the floorplan
+     -
+     -
+     - 55.9%
 
 Data flows from west to east. The sample buffers sit in a row on the north
 edge at the west, the forward metric store on the north edge at the east,
