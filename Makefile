@@ -11,7 +11,7 @@ PLACED := $(RESULTS)/3_3_place_gp.odb
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place global_place cts route final ci test check_flow check_floorplan timing_report clean signoff own_checks
+.PHONY: synth floorplan place global_place cts route final ci test check_flow check_floorplan timing_report clean signoff own_checks eco
 
 # flow stages
 synth:
@@ -32,7 +32,18 @@ cts: place
 route: cts
 	$(ORFS) route
 
-final: route
+# The last setup and hold misses are repaired on the routed database, with routed
+# parasitics, and the flow goes on from the repaired copy.
+ECO_DB := $(RESULTS)/5_4_eco.odb
+
+eco: route $(ECO_DB)
+
+$(ECO_DB): $(RESULTS)/5_2_route.odb $(CURDIR)/flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+
+final: eco
 	$(ORFS) finish
 
 # timing, stage slack and vt share of a stage's database
@@ -107,3 +118,7 @@ own_checks: check_reset check_floorplan
 	$(MAKE) check_fanout CHECK_DB=$(RESULTS)/3_5_place_dp.odb
 	$(MAKE) check_vt CHECK_DB=$(FINAL_DB)
 	$(MAKE) check_scan CHECK_DB=$(FINAL_DB)
+	$(PYTHON) scripts/register_clones.py --before $(RESULTS)/3_4_place_resized.odb --odb $(RESULTS)/3_5_place_dp.odb \
+		--work $(CHECKS)/register_clones
+	$(PYTHON) scripts/clock_report.py --odb $(FINAL_DB) --spef $(FINAL_SPEF) --work $(CHECKS)/clock_report
+	$(PYTHON) scripts/stage_slack.py --odb $(FINAL_DB) --spef $(FINAL_SPEF) --work $(CHECKS)/stage_slack

@@ -101,6 +101,21 @@ placer reports, macros included.
      - 
      - 
 
+   * - 8 (r08)
+     - 7c0e8fc
+     - memories off the tree, clock wires on M5, scan_en from the mean arrival
+     - detailed route, stopped (DRT-0255 at memory pins)
+     - -27.7 at global route
+     - -0.048
+     - -36.5
+     - none
+     - not reached
+     - 108,680
+     - 22,166
+
+Runs 5 to 8 give the flow's own timing with propagated clocks, estimated
+parasitics and ``scan_en`` free, as the records say.
+
 Records:
 
 - ``r01_trial_synthesis.rst``: cell count per unit at S = 8 and S = 4, and
@@ -114,10 +129,22 @@ Records:
   why it fails.
 - ``r07_logic_checks.rst``: size, structure and crossings on placed and
   synthesized netlists, and the reset synchronizer change they called for.
+- ``r08_clock_tree_and_routing.rst``: run 8, the clock tree with the
+  memories on the register tree, global routing, and the detailed route
+  that stopped at three memories' pins.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7c0e8fc. From then on an RTL change needs a
+reason from a report, a review or a failing test, stated in its commit.
+Coverage runs in ``make test`` from commit 32de055 on (lines 100%, branches
+99.65%, 46 s).
 
 ``make test`` from a clean clone, as ``.ci/run`` calls it with an empty
 home folder, passed on commit 734592d in 14 minutes and on commit 7c0e8fc
-in 12.7 minutes, at 8 threads. On 734592d: 205 tests, design, bench and
+in 12.7 minutes, and with coverage on commit 32de055 in 15.5 minutes, at 8
+threads. On 734592d: 205 tests, design, bench and
 mutants, the four-state reset check, the flow through global placement
 with its checks (die 225.99 x 161.73 um, utilization 55.94%, chains of 651
 or 652 flops and one of 198), and ``signoff --early`` (placement,

@@ -1,0 +1,211 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "gooding_mud" / "base"
+LEF = FLOW_HOME / "platforms" / "asap7" / "lef"
+LEFS = [LEF / name for name in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+                                "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef", "fakeram_256x128.lef",
+                                "fakeram7_128x64.lef")]
+LIMIT = 24
+CLONE = re.compile(r"^clone_?\d*_")
+COLUMNS = ("kind", "clone", "original", "master", "fanout_before", "fanout_after", "clone_fanout",
+           "slack_before_ps", "slack_after_ps", "clone_slack_ps", "leaves_before", "leaves_after", "clone_leaves")
+
+
+class CheckError(Exception):
+    pass
+
+
+def tcl_list(values):
+    return "{" + " ".join("{" + str(value) + "}" for value in values) + "}"
+
+
+# name -> master, kind, clock net, data net, sinks and output slack of every sequential instance
+def sequential(label, design, spef, arguments):
+    work = arguments.work
+    script = work / f"{label}.tcl"
+    listing = work / f"{label}_sequential.tsv"
+    listing.unlink(missing_ok=True)
+    script.write_text(
+        f"set design {{{design.resolve()}}}\n"
+        f"set lefs {tcl_list(path.resolve() for path in arguments.lef)}\n"
+        f"set spef {{{spef.resolve() if spef else ''}}}\n"
+        f"set sdc {{{arguments.sdc.resolve()}}}\n"
+        f"set listing {{{listing.resolve()}}}\n"
+        f"set flow_home {{{FLOW_HOME}}}\n"
+        f"set project_root {{{ROOT}}}\n"
+        f"source {{{ROOT / 'scripts' / 'register_clones.tcl'}}}\n")
+    log = work / f"{label}.log"
+    try:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "3", "-exit", str(script)],
+                                capture_output=True, text=True, check=False, timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"openroad ran past {arguments.timeout} s on {design}")
+    except OSError as error:
+        raise CheckError(f"cannot run openroad: {error}")
+    log.write_text(result.stdout + result.stderr)
+    errors = [line for line in result.stdout.splitlines() if line.startswith(("[ERROR", "Error"))]
+    if result.returncode != 0 or errors or not listing.is_file():
+        raise CheckError(f"openroad could not read {design} (see {log}): "
+                         f"{' '.join(errors[-2:]) or result.stderr[-300:]}")
+    notes = [f"{label}: {line}" for line in result.stdout.splitlines() if line.startswith(("clocks: ", "parasitics: "))]
+
+    instances = {}
+    for line in listing.read_text().splitlines():
+        words = line.split("\t")
+        if len(words) != 8 or words[2] not in ("register", "gate") or not (words[5] + words[6]).isdigit():
+            raise CheckError(f"cannot read '{line}' in {listing}")
+        try:
+            slack = None if words[7] == "INF" else float(words[7])
+        except ValueError:
+            raise CheckError(f"cannot read the slack in '{line}' in {listing}")
+        instances[words[0].replace("\\", "")] = {
+            "master": words[1], "kind": words[2], "clock": words[3], "data": words[4], "sinks": int(words[5]),
+            "leaves": int(words[6]), "slack": slack}
+    if not instances:
+        raise CheckError(f"no register in {design}")
+    return instances, notes
+
+
+# the stem of the clone's name, or else the one register with the same clock and data nets
+def original_of(name, later, earlier):
+    stem = CLONE.sub("", name)
+    if stem != name and stem in later and stem in earlier:
+        return stem
+    clone = later[name]
+    if clone["data"] == "-":
+        return None
+    twins = [other for other, entry in later.items()
+             if other in earlier and entry["kind"] == clone["kind"] and entry["clock"] == clone["clock"]
+             and entry["data"] == clone["data"]]
+    return twins[0] if len(twins) == 1 else None
+
+
+def slack_text(value):
+    return "none" if value is None else f"{value:.1f}"
+
+
+def fanout_text(direct, leaves):
+    return str(direct) if direct == leaves else f"{direct} ({leaves})"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--before", type=pathlib.Path, default=RESULTS / "3_4_place_resized.odb",
+                        help="database before timing repair (.odb or .def)")
+    parser.add_argument("--odb", type=pathlib.Path, default=RESULTS / "3_5_place_dp.odb",
+                        help="later database (.odb or .def)")
+    parser.add_argument("--spef", type=pathlib.Path, help="extracted parasitics of the later database")
+    parser.add_argument("--sdc", type=pathlib.Path, default=ROOT / "constraints" / "func.sdc")
+    parser.add_argument("--limit", type=int, default=LIMIT, help="most sinks a register may drive after cloning")
+    parser.add_argument("--lef", type=pathlib.Path, nargs="+", default=LEFS, help="LEFs, read with a DEF only")
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build" / "checks" / "register_clones")
+    arguments = parser.parse_args()
+
+    try:
+        inputs = [arguments.before, arguments.odb, arguments.sdc] + ([arguments.spef] if arguments.spef else [])
+        if arguments.before.suffix == ".def" or arguments.odb.suffix == ".def":
+            inputs += arguments.lef
+        for path in inputs:
+            if not path.is_file():
+                raise CheckError(f"missing {path}")
+        arguments.work.mkdir(parents=True, exist_ok=True)
+        earlier, notes = sequential("before", arguments.before, None, arguments)
+        later, later_notes = sequential("after", arguments.odb, arguments.spef, arguments)
+        notes += later_notes
+    except CheckError as error:
+        print(f"FAIL register clones: {error}")
+        return 2
+
+    rows = []
+    unmatched = []
+    for name in sorted(set(later) - set(earlier)):
+        original = original_of(name, later, earlier)
+        if original is None:
+            unmatched.append(name)
+            continue
+        clone = later[name]
+        rows.append({
+            "kind": clone["kind"], "clone": name, "original": original, "master": clone["master"],
+            "fanout_before": earlier[original]["sinks"], "fanout_after": later[original]["sinks"],
+            "clone_fanout": clone["sinks"], "slack_before_ps": earlier[original]["slack"],
+            "slack_after_ps": later[original]["slack"], "clone_slack_ps": clone["slack"],
+            "leaves_before": earlier[original]["leaves"], "leaves_after": later[original]["leaves"],
+            "clone_leaves": clone["leaves"]})
+    gone = sorted(set(earlier) - set(later))
+
+    table = arguments.work / "register_clones.tsv"
+    table.write_text("\t".join(COLUMNS) + "\n" + "".join(
+        "\t".join(slack_text(row[key]) if key.endswith("_ps") else str(row[key]) for key in COLUMNS) + "\n"
+        for row in rows))
+    listing = arguments.work / "register_clones.rst"
+    headings = ("Clone", "Original", "Fanout before", "Fanout after", "Clone fanout", "Slack before (ps)",
+                "Slack after (ps)", "Clone slack (ps)")
+    text = ["Fanout counts the pins on the output net. Where the sinks reached through buffers and inverters",
+            "differ, they follow in parentheses. Slack is the worst setup slack at the output in func at SS.", ""]
+    for kind, title in (("register", "Cloned registers"), ("gate", "Cloned clock gates")):
+        chosen = [row for row in rows if row["kind"] == kind]
+        text += [title, "-" * len(title), ""]
+        if not chosen:
+            text += [f"No {'register' if kind == 'register' else 'clock gate'} was cloned.", ""]
+            continue
+        text += [".. list-table::", "   :header-rows: 1", ""]
+        for cells in [headings] + [(f"``{row['clone']}``", f"``{row['original']}``",
+                                    fanout_text(row["fanout_before"], row["leaves_before"]),
+                                    fanout_text(row["fanout_after"], row["leaves_after"]),
+                                    fanout_text(row["clone_fanout"], row["clone_leaves"]),
+                                    slack_text(row["slack_before_ps"]), slack_text(row["slack_after_ps"]),
+                                    slack_text(row["clone_slack_ps"]))
+                                   for row in chosen]:
+            text += [f"   * - {cells[0]}"] + [f"     - {cell}" for cell in cells[1:]]
+        text.append("")
+    listing.write_text("\n".join(text))
+
+    print(f"compared {len(earlier)} sequential instances of {arguments.before} with {len(later)} of {arguments.odb}")
+    for note in notes:
+        print(note)
+    registers = [row for row in rows if row["kind"] == "register"]
+    gates = [row for row in rows if row["kind"] == "gate"]
+    for title, chosen in (("registers", registers), ("clock gates", gates)):
+        if not chosen:
+            continue
+        print(f"cloned {title}: clone, original, fanout before, after, clone's (through buffers); "
+              f"slack before, after, clone's (ps)")
+        for row in chosen:
+            print(f"  {row['clone']}  {row['original']}  {fanout_text(row['fanout_before'], row['leaves_before'])}, "
+                  f"{fanout_text(row['fanout_after'], row['leaves_after'])}, "
+                  f"{fanout_text(row['clone_fanout'], row['clone_leaves'])};  {slack_text(row['slack_before_ps'])} "
+                  f"{slack_text(row['slack_after_ps'])} {slack_text(row['clone_slack_ps'])}")
+    if gone:
+        print(f"note: {len(gone)} sequential instances of the earlier database are not in the later one, "
+              f"first {gone[0]}")
+    print(f"table: {table} and {listing}")
+
+    if unmatched:
+        print(f"FAIL register clones: new sequential instances without an original: {len(unmatched)}, "
+              f"first {unmatched[0]}")
+        return 2
+    over = [row for row in registers if max(row["fanout_after"], row["clone_fanout"]) > arguments.limit]
+    if over:
+        row = max(over, key=lambda row: max(row["fanout_after"], row["clone_fanout"]))
+        print(f"FAIL register clones: cloned registers that still drive more than {arguments.limit} sinks: {len(over)}, "
+              f"worst {max(row['fanout_after'], row['clone_fanout'])} ({row['original']})")
+        return 1
+    if not registers:
+        print(f"PASS register clones: no register cloned; clock gates cloned: {len(gates)}")
+        return 0
+    print(f"PASS register clones: registers cloned: {len(registers)}, none drives more than {arguments.limit} sinks; "
+          f"clock gates cloned: {len(gates)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

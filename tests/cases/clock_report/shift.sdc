@@ -1,0 +1,8 @@
+create_clock -name clk -period 5000 [get_ports clk]
+create_clock -name hclk -period 5000 [get_ports hclk]
+set_propagated_clock [all_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_input_delay -clock clk 100 [get_ports {enable scan_en data}]
+set_output_delay -clock clk 100 [get_ports result]
+set_case_analysis 1 [get_ports scan_en]

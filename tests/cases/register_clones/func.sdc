@@ -1,0 +1,5 @@
+create_clock -name clk -period 941 [get_ports clk]
+set_clock_uncertainty -setup 28.23 [get_clocks clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_input_delay -clock clk 0 [get_ports {scan_en data metric_data}]
+set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,8 @@
+create_clock -name clk -period 941 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 28.23 [get_clocks clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_input_delay -clock clk 0 [get_ports {scan_en data}]
+set_output_delay -clock clk 425 [get_ports result]
+set_case_analysis 0 [get_ports scan_en]

@@ -15,9 +15,11 @@ green, intake orange, control purple) and other cells grey.
 
 ## Targets and results
 
-The design is not signed off. It has been taken through detailed
-placement, and a stock clock tree has been tried on it. Each figure
-names the run that made it (records in `runs/`).
+The design is not signed off. The RTL is frozen at commit 7c0e8fc. Run 8
+took it through the clock tree and global routing; detailed routing
+stopped on three memories' pins (DRT-0255), so there is no GDS and no
+whole sign-off run yet. Each figure names the run that made it (records
+in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -34,8 +36,10 @@ names the run that made it (records in `runs/`).
 | register fanout after placement (BMU, ACS, LLR) | at most 24 sinks | 18 | run 4, `make check_fanout` |
 | scan chains | 16, balanced, each shifts | 16 chains, 9,972 flops, 198 on hclk, all shift | run 4, `make check_scan` |
 | four-state reset | no unknown control output after reset | pass | `make check_reset`, 7c0e8fc |
-| clock tree | designed for the floorplan, closing 941 ps | open; the stock tree gives about 530 ps of insertion with gated registers about 100 ps early, WNS -184.6 ps before repair | run 5a, r06 |
-| routing, IR drop, DRC, LVS, sign-off timing | the specification's limits | not run yet | |
+| clock tree | designed for the floorplan, closing 941 ps | root on the north edge, memories on the register tree, wires estimated on M5: WNS -0.9 ps, TNS -5.1 ps, hold +3.3 ps after repair (flow's view, 9,037 hold buffers); the stock tree gave -184.6 ps before repair | run 8, r08; run 5a, r06 |
+| global routing | no overflow, M2 to M7 | no overflow, 28.7% used; WNS -27.7 ps, TNS -48 ps, hold -36.5 ps after repair (flow's view) | run 8, r08 |
+| detailed routing, GDS, IR drop, DRC, LVS, sign-off timing, power | the specification's limits | open: detailed routing stopped on 15 pins of three memories; a retry with the routing grid shifted by 2 um was running at landing | run 8, r08 |
+| RTL freeze, coverage in CI | declared, coverage in `make test` | frozen at 7c0e8fc; coverage 100% lines, 99.65% branches in `make test` | runs/README.rst |
 
 ## Layout of the repository
 
@@ -64,10 +68,13 @@ Only `SIGNOFF PASS` from `signoff run signoff/gooding_mud.toml` is sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command (14 minutes at 8 threads from a clean clone): all pytest tests, `signoff --only lock,design,bench,mutants`, the four-state reset check, the flow through global placement with its checks, and `signoff --early` on the placed database |
+| `make test` | the test command (15.5 minutes at 8 threads from a clean clone): all pytest tests, `signoff --only lock,design,bench,mutants,coverage`, the four-state reset check, the flow through global placement with its checks, and `signoff --early` on the placed database |
 | `make synth`, `make floorplan`, `make global_place`, `make place` | flow stages, in `build/flow/` |
 | `make timing_report STAGE=3_5_place_dp` | setup, worst slack by pipeline stage and SLVT share of a stage's database |
 | `make check_reset`, `check_scan`, `check_vt`, `check_fanout` | the project's own checks of what `signoff` does not measure |
+| `make signoff` | every stage to the GDS (with the ECO stage `make eco` after detailed routing, not yet run), then `signoff run` and the own checks; outside CI |
+| `scripts/clock_report.py`, `stage_slack.py`, `register_clones.py` | clock insertion, skew and slew per clock, corner and mode; worst slack by BMU and LLR stage (within 120 ps); registers cloned by repair |
+| `scripts/routed_picture.py`, `congestion_picture.py` | layout and routed-wire density pictures of a routed database |
 | `python3 model/gen_cases.py` | rewrites `tests/cases/` |
 | `scripts/unit_cells.sh 8 build/cells/s8` | cell count of each unit |
 
