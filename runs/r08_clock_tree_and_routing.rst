@@ -134,10 +134,17 @@ inside a box that reaches 3 um into the channel, with the path's source
 on the box's edge. A published router issue reports the same error
 after a change of macro placement, and the only difference found here
 between failing and passing memories is where their pin edge falls in
-the box grid. The next attempt therefore shifts the global
-routing grid by 2 um in x (``global_route -grid_origin {2000 0}``),
-which moves every box edge away from the pin columns. That attempt was
-started on run 8's global route at landing time and has no result yet.
+the box grid. A second attempt therefore routed run 8's
+database globally again on a grid shifted by 2 um in x
+(``global_route -grid_origin {2000 0}``, 8 minutes, no overflow) and
+started the detailed route on it. It stopped in the same way within six
+minutes, with 9 errors in the same column of boxes (x = 15.96 to
+19.95 um, sample buffer 0), so the router's boxes do not follow the
+global grid's origin and the box edges are not shown to be the cause.
+The next attempts are wider halos on the east-facing pin edges of the
+mirrored memories, so that no repair or hold buffer sits within reach
+of their pins, and a check of those pins' access points in the MY
+orientation.
 
 .. image:: r08_layout.png
 
@@ -149,7 +156,7 @@ routed wires; global routing reported no overflow on any layer.
 What comes next
 ---------------
 
-- Detailed routing with the shifted grid, then the ECO stage
+- Detailed routing past the memory pins, then the ECO stage
   (``flow/eco.tcl``, not yet run) on the routed database, the GDS and the
   full sign-off run in both modes.
 - Fewer hold buffers: stitch each chain within one leaf cluster of the

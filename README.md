@@ -38,7 +38,7 @@ in `runs/`).
 | four-state reset | no unknown control output after reset | pass | `make check_reset`, 7c0e8fc |
 | clock tree | designed for the floorplan, closing 941 ps | root on the north edge, memories on the register tree, wires estimated on M5: WNS -0.9 ps, TNS -5.1 ps, hold +3.3 ps after repair (flow's view, 9,037 hold buffers); the stock tree gave -184.6 ps before repair | run 8, r08; run 5a, r06 |
 | global routing | no overflow, M2 to M7 | no overflow, 28.7% used; WNS -27.7 ps, TNS -48 ps, hold -36.5 ps after repair (flow's view) | run 8, r08 |
-| detailed routing, GDS, IR drop, DRC, LVS, sign-off timing, power | the specification's limits | open: detailed routing stopped on 15 pins of three memories; a retry with the routing grid shifted by 2 um was running at landing | run 8, r08 |
+| detailed routing, GDS, IR drop, DRC, LVS, sign-off timing, power | the specification's limits | open: detailed routing stopped on 15 pins of three memories; a retry on a global grid shifted by 2 um stopped the same way | run 8, r08 |
 | RTL freeze, coverage in CI | declared, coverage in `make test` | frozen at 7c0e8fc; coverage 100% lines, 99.65% branches in `make test` | runs/README.rst |
 
 ## Layout of the repository
