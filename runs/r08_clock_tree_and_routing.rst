@@ -153,6 +153,58 @@ their pin edge in yellow, cells coloured by unit where their names
 keep it. No congestion picture was made, since the map script reads
 routed wires; global routing reported no overflow on any layer.
 
+Own checks on the tree
+----------------------
+
+The project's clock report and stage table ran on trial t1's tree with
+placement parasitics (``--no-spef``), since no routed database exists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Sinks
+     - Insertion min / mean / max (ps)
+     - Skew (ps)
+     - Worst register clock pin slew (ps)
+   * - clk, SS
+     - 9,785
+     - 388.0 / 425.3 / 467.6
+     - 79.6
+     - 47.1
+   * - clk, TT
+     - 9,785
+     - 293.1 / 319.5 / 352.8
+     - 59.7
+     - 39.8
+   * - clk, FF
+     - 9,785
+     - 240.5 / 260.6 / 292.4
+     - 51.9
+     - 36.4
+   * - hclk, SS
+     - 200
+     - 213.1 / 219.1 / 227.7
+     - 14.6
+     - 20.8
+
+The constraints set no clock-path transition limit. The memory clock pin
+of store bank 1 (low) reads 85.5 ps of slew at TT, above the 60 ps that
+sign-off applies to register clock pins; if that limit covers memory
+pins too, the leaf that drives it needs a stronger buffer.
+
+The worst slack by stage spreads over 446.2 ps, from the LLR's first
+stage (-68.4 ps) to the BMU's burst context (+377.8 ps). Without the
+once-per-burst registers (BMU context and table-build control) the
+spread is 160.7 ps, still above the 120 ps of R8. This is before
+routing, with estimated parasitics, and is listed as a miss.
+
+The register clone record (run 8, 3_4 against 3_5) found no register
+cloned. Setup repair also runs inside global placement
+(``flow/post_global_place.tcl``), and no saved database precedes it,
+so clones made there would not be seen; this is a weakness of the
+record.
+
 What comes next
 ---------------
 

@@ -205,9 +205,10 @@ def main():
             typical = [row for row in clock_rows if row["corner"] == SIGNOFF_CORNER]
             if typical:
                 verdict = "within" if typical[0]["register_slew_ps"] <= SIGNOFF_PIN_SLEW else "over"
+                memory = typical[0]["memory_slew_ps"]
                 print(f"{mode} {clock}: register clock-pin slew at {SIGNOFF_CORNER} {typical[0]['register_slew_ps']:.1f} ps, "
-                      f"{verdict} the sign-off's {SIGNOFF_PIN_SLEW:g} ps (reported, judged by sign-off); "
-                      f"memory clock pins {typical[0]['memory_slew_ps']:.1f} ps")
+                      f"{verdict} the sign-off's {SIGNOFF_PIN_SLEW:g} ps (reported, judged by sign-off)"
+                      + (f"; memory clock pins {memory:.1f} ps" if memory else ""))
 
     if missing:
         print(f"FAIL clock report: {'; '.join(missing)}")
