@@ -68,7 +68,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/gooding_mud.toml` is sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command (15.5 minutes at 8 threads from a clean clone): all pytest tests, `signoff --only lock,design,bench,mutants,coverage`, the four-state reset check, the flow through global placement with its checks, and `signoff --early` on the placed database |
+| `make test` | the test command (19 minutes at 8 threads from a clean clone): all pytest tests, `signoff --only lock,design,bench,mutants,coverage`, the four-state reset check, the flow through global placement with its checks, and `signoff --early` on the placed database |
 | `make synth`, `make floorplan`, `make global_place`, `make place` | flow stages, in `build/flow/` |
 | `make timing_report STAGE=3_5_place_dp` | setup, worst slack by pipeline stage and SLVT share of a stage's database |
 | `make check_reset`, `check_scan`, `check_vt`, `check_fanout` | the project's own checks of what `signoff` does not measure |
