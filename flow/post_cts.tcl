@@ -1,8 +1,9 @@
 # After the clock tree.
 #
-# 1. Each memory's clock pin, taken off the clock net before the tree was built, goes
-#    onto the nearest leaf net of its clock's register tree, so that the memories are
-#    clocked with the registers around them.
+# 1. Each memory's clock pin, taken off the clock net before the tree was built, is
+#    driven by a buffer of its own from the level above the nearest leaf of its
+#    clock's register tree, so that the memories are clocked with the registers
+#    around them.
 # 2. Port budgets count from the mean arrival of the built tree, so the constraints are
 #    read again now that the tree exists, and timing is repaired against them.
 
@@ -48,7 +49,20 @@ proc ::cts_net_driver {net} {
   return NULL
 }
 
+# Each memory gets a clock buffer of its own beside its clock pin, fed by the net that
+# drives the nearest register leaf. Hung on the leaf itself, the memory loaded the
+# leaf, and the leaf's register pins reached 78.3 ps of slew at TT against the
+# specification's 60 ps (run 15).
 set block [ord::get_db_block]
+set leaf_nets [dict create]
+foreach entry $::memory_clock_pins {
+  set net_name [lindex $entry 1]
+  if {![dict exists $leaf_nets $net_name]} {
+    dict set leaf_nets $net_name [::cts_leaf_nets [$block findNet $net_name]]
+  }
+}
+
+set memory_buffers 0
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
@@ -56,7 +70,7 @@ foreach entry $::memory_clock_pins {
   lassign [$pin getAvgXY] ok px py
   set best NULL
   set best_distance 0
-  foreach leaf [::cts_leaf_nets [$block findNet $net_name]] {
+  foreach leaf [dict get $leaf_nets $net_name] {
     set driver [::cts_net_driver $leaf]
     if {$driver eq "NULL"} {
       continue
@@ -71,9 +85,27 @@ foreach entry $::memory_clock_pins {
   if {$best eq "NULL"} {
     error "no register leaf of $net_name for memory $inst_name"
   }
-  $pin connect $best
-  puts [format "post_cts: %-50s clock from %-40s %.1f um away" $inst_name [$best getName] [ord::dbu_to_microns $best_distance]]
+
+  set leaf_buffer [[::cts_net_driver $best] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_[incr memory_buffers]]
+  set box [$inst getBBox]
+  if {$px < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - [ord::microns_to_dbu 3]}]
+  } else {
+    set x [expr {[$box xMax] + [ord::microns_to_dbu 1]}]
+  }
+  $buffer setLocation $x $py
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_memory_$memory_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts [format "post_cts: %-40s clock buffer %s on %s, beside leaf %s" $inst_name [$buffer getName] \
+    [$parent getName] [$leaf_buffer getName]]
 }
+global_connect
 
 # The tree builder leaves wires of up to 151 um between its levels, where a leaf
 # buffer's input reached 224 ps of slew at SS against the specification's 60 ps

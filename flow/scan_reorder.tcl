@@ -6,7 +6,13 @@
 # scan inputs that hold repair buffered sat on such links. Each chain keeps its
 # registers and its last register, and takes its leaves in the order of their first
 # register along the placed chain, with the registers of one leaf in a row.
+#
+# A chain's first register is timed from its scan input port, so the specification
+# holds its clock arrival within 47.05 ps of the mean. The stitched head of one chain
+# arrived 50 ps early at SS (run 15), so each chain starts on the leaf whose arrival
+# lies nearest the mean arrival of the chain's registers.
 set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
 
 # The register that drives a scan input, through buffers; "port" for a chain head.
 proc ::reorder_source {net} {
@@ -93,6 +99,30 @@ foreach head $heads {
   }
   set last_leaf [[[$last findITerm CLK] getNet] getName]
   set order [concat [lsearch -all -inline -exact -not $order $last_leaf] [list $last_leaf]]
+
+  # head leaf nearest the chain's mean arrival
+  set leaf_arrivals [dict create]
+  set total 0.0
+  foreach inst $chain {
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    dict lappend leaf_arrivals [[[$inst findITerm CLK] getNet] getName] $arrival
+    set total [expr {$total + $arrival}]
+  }
+  set mean [expr {$total / [llength $chain]}]
+  set candidates [lrange $order 0 end-1]
+  if {![llength $candidates]} {
+    set candidates $order
+  }
+  set head_distance ""
+  foreach leaf $candidates {
+    set arrivals [dict get $leaf_arrivals $leaf]
+    set distance [expr {abs([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean)}]
+    if {$head_distance eq "" || $distance < $head_distance} {
+      set head_leaf $leaf
+      set head_distance $distance
+    }
+  }
+  set order [concat [list $head_leaf] [lsearch -all -inline -exact -not $order $head_leaf]]
   dict lappend members $last_leaf $last
   set ordered {}
   foreach leaf $order {
@@ -112,5 +142,8 @@ foreach head $heads {
     set previous [[$inst findITerm QN] getNet]
   }
   incr reordered
+  set tail_arrival [get_property [get_pins [$last getName]/CLK] arrival_max_rise]
+  puts [format "scan_reorder: chain of %d, mean arrival %.1f ps, head leaf %s at %.1f ps from it, last register at %.1f ps from it" \
+    [llength $ordered] $mean $head_leaf $head_distance [expr {$tail_arrival - $mean}]]
 }
 puts "scan_reorder: $reordered chains, links across clock leaves $links_across_before before, $links_across_after after"
