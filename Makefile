@@ -38,10 +38,8 @@ route: cts
 ECO_SWAPS := $(RESULTS)/5_4_eco.odb
 ECO_DB := $(RESULTS)/5_5_eco_repair.odb
 
-# The repair on routed parasitics stopped three times in its detailed route on run 15
-# (DRT-1231, a scan enable pin without an access point), so the flow goes on from the
-# swaps unless ECO_REPAIR=1.
-ECO_REPAIR ?= 0
+# ECO_REPAIR=0 goes on from the swaps alone.
+ECO_REPAIR ?= 1
 ifeq ($(ECO_REPAIR),0)
 ECO_DB := $(RESULTS)/5_4_eco_route.odb
 endif
@@ -155,14 +153,15 @@ signoff: final
 include flow/handoff.mk
 
 # Every check runs even when one before it fails: in run 15 the clock report's failure
-# left the stage table unmade.
+# left the stage table unmade. The clone record compares the placement before timing
+# repair with the final layout, so that clones made at any later stage are listed.
 own_checks: check_reset check_floorplan
 	status=0; \
 	$(MAKE) check_fanout CHECK_DB=$(RESULTS)/3_5_place_dp.odb || status=1; \
 	$(MAKE) check_vt CHECK_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) check_scan CHECK_DB=$(FINAL_DB) || status=1; \
-	$(PYTHON) scripts/register_clones.py --before $(RESULTS)/3_4_place_resized.odb --odb $(RESULTS)/3_5_place_dp.odb \
-		--work $(CHECKS)/register_clones || status=1; \
+	$(PYTHON) scripts/register_clones.py --before $(RESULTS)/3_4_place_resized.odb --odb $(FINAL_DB) \
+		--spef $(FINAL_SPEF) --work $(CHECKS)/register_clones || status=1; \
 	$(PYTHON) scripts/clock_report.py --odb $(FINAL_DB) --spef $(FINAL_SPEF) --work $(CHECKS)/clock_report || status=1; \
 	$(PYTHON) scripts/stage_slack.py --odb $(FINAL_DB) --spef $(FINAL_SPEF) --work $(CHECKS)/stage_slack || status=1; \
 	exit $$status
