@@ -86,56 +86,13 @@ foreach inst $locked {
 }
 check_placement
 
-# A routed pin next to a new or moved cell can lose its access point (DRT-1231 on run
-# 15's first pass), so the nets of every cell within 1 um of one are routed again too.
-set bin [ord::microns_to_dbu 5]
-set reach [ord::microns_to_dbu 1]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-    dict lappend bins "$x [expr {[$box yMin] / $bin}]" $inst
-  }
-}
-set neighbours [dict create]
-foreach inst $moved {
-  set box [$inst getBBox]
-  set left [expr {[$box xMin] - $reach}]
-  set right [expr {[$box xMax] + $reach}]
-  set bottom [expr {[$box yMin] - $reach}]
-  set top [expr {[$box yMax] + $reach}]
-  for {set x [expr {$left / $bin}]} {$x <= $right / $bin} {incr x} {
-    for {set y [expr {$bottom / $bin}]} {$y <= $top / $bin} {incr y} {
-      if {![dict exists $bins "$x $y"]} {
-        continue
-      }
-      foreach other [dict get $bins "$x $y"] {
-        set near [$other getBBox]
-        if {[$near xMax] >= $left && [$near xMin] <= $right && [$near yMax] >= $bottom && [$near yMin] <= $top} {
-          dict set neighbours [$other getName] $other
-        }
-      }
-    }
-  }
-}
-set touched [dict create]
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $signal_nets $name] && [dict get $signal_nets $name] eq [net_pins $net]
-      && ![dict exists $touched $name]} {
+  if {[dict exists $signal_nets $name] && [dict get $signal_nets $name] eq [net_pins $net]} {
     continue
   }
   incr changed
@@ -144,12 +101,16 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added,\
-  [llength [$block getInsts]] in all; $changed nets changed or lie next to a moved cell and are routed again"
+  [llength [$block getInsts]] in all; $changed nets changed and are routed again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# A pin that still has no access point stops the router. Its net's wires are taken
-# out and the router starts again, up to three times.
+# A pin without an access point stops the router, also on a net that was not touched.
+# Its net's wires are taken out and the router starts again, up to three times. On
+# run 15's layout the first pass stopped on DRT-1231 at a scan enable pin beside a new
+# cell, and the second ran past that point. Taking out the wires of every net within
+# 1 um of a moved cell as well did not spare the first stop, and made 4,205 nets to
+# route again, where the router's first two passes took 16 and over 20 minutes.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt -verbose 1} message]
