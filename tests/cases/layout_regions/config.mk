@@ -1,0 +1,3 @@
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M3
