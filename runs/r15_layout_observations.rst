@@ -78,8 +78,8 @@ workload at TT.
 
 The gates cannot be shared, since each has its own enable (table and
 entry pair). A gate's 36 flops spread over a half-perimeter of 90 um
-(median; 73 to 150 um), so the leaf diameter of 30 um gives each gate
-about four leaves where the 20-sink limit alone would give two. Larger
+(median; 73 to 150 um), so the leaf diameter of 30 um, not the 20-sink
+limit, sets the number of leaves of each gate. Larger
 leaves would save buffers but not the wire, which follows the scattered
 flops, and a leaf spread over 54.7 um reached 129.5 ps of slew in run
 11g. With 0.054 mW at stake the builder's tree stays as it is. The ``VSS``
@@ -92,10 +92,9 @@ The empty south-east corner
 The database has no region and no placement blockage. Cells cover 46.5%
 of the rows after global placement against a density target of 60%
 (``PLACE_DENSITY``), so about a fifth of the rows stay empty wherever no
-net pulls cells. No unit's nets lead to the south-east corner: the BMU's
-external nets go to the ACS (1,415), the control (299) and the intake
-(22), and the LLR sits beside store bank 1, between the ACS (212 nets)
-and the east pins (40).
+net pulls cells. No unit's nets lead to the south-east corner. The BMU's
+external nets go to the ACS, the control and the intake, and the LLR sits
+beside store bank 1, between the ACS and the east pins.
 
 .. list-table::
    :header-rows: 1
@@ -142,10 +141,8 @@ routed signal wire on M2 to M7 against the track length there, without
 the supply straps' share.
 
 The final global route of run 15 has no overflow. The congestion in its
-intermediate passes lay over the bank 0 store memories, where M2 to M4
-are blocked, and comes from the ACS's own nets and the stores. Moving BMU
-cells into the south-east corner would lengthen the BMU's 1,415 nets to
-the ACS and leave that demand as it is, so the corner stays empty.
-
-The BMU figures by unit rest on cells named after their unit; the
-flattened cells without a unit name are counted with their neighbours.
+intermediate passes (global route log) lay over the bank 0 store
+memories, where M2 to M4 are blocked, and comes from the ACS's own nets
+and the stores. Moving BMU cells into the south-east corner would
+lengthen the BMU's nets to the ACS and leave that demand as it is, so the
+corner stays empty.
