@@ -52,10 +52,11 @@ $(HANDOFF)/gooding_mud_%.sdc: constraints/%.sdc $(FINAL_DB) $(FINAL_SPEF) script
 		|| (tail -5 $(HANDOFF_WORK)/sdc_$*.log; exit 1)
 	mv $@.tmp $@
 
-# the timing model, one corner a session, with the input slews of flat timing
-$(HANDOFF)/gooding_mud_%.lib: $(HANDOFF)/gooding_mud_func.sdc $(HANDOFF_WORK)/transitions_%.sdc $(FINAL_DB) $(FINAL_SPEF) \
+# the timing model, one corner a session
+$(HANDOFF)/gooding_mud_%.lib: $(HANDOFF)/gooding_mud_func.sdc $(FINAL_DB) $(FINAL_SPEF) \
 		scripts/handoff_liberty.tcl scripts/handoff_libraries.tcl
-	$(HANDOFF_ENV) CORNER=$* SDC=$< TRANSITIONS=$(HANDOFF_WORK)/transitions_$*.sdc LIBERTY_OUT=$@.tmp \
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) CORNER=$* SDC=$< LIBERTY_OUT=$@.tmp \
 		$(HANDOFF_OPENROAD) scripts/handoff_liberty.tcl \
 		> $(HANDOFF_WORK)/liberty_$*.log 2>&1 || (tail -5 $(HANDOFF_WORK)/liberty_$*.log; exit 1)
 	mv $@.tmp $@
@@ -77,16 +78,14 @@ $(HANDOFF)/checks/lef_top.txt: $(HANDOFF)/gooding_mud.lef $(HANDOFF)/gooding_mud
 		|| (tail -5 $(HANDOFF_WORK)/lef_top.log; exit 1)
 	mv $@.tmp $@
 
-# flat timing of the stream ports, and the input slews under the interface's driver
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat_$(corner).tsv $(HANDOFF_WORK)/transitions_$(corner).sdc)
-$(HANDOFF_WORK)/flat_%.tsv $(HANDOFF_WORK)/transitions_%.sdc &: $(FINAL_DB) $(FINAL_SPEF) scripts/handoff_flat.tcl \
-		scripts/handoff_stream.tcl scripts/handoff_libraries.tcl
+# flat timing of the stream ports at SS
+.SECONDARY: $(HANDOFF_WORK)/flat_SS.tsv
+$(HANDOFF_WORK)/flat_%.tsv: $(FINAL_DB) $(FINAL_SPEF) scripts/handoff_flat.tcl scripts/handoff_stream.tcl \
+		scripts/handoff_libraries.tcl
 	mkdir -p $(HANDOFF_WORK)
-	$(HANDOFF_ENV) CORNER=$* FIGURES_OUT=$(HANDOFF_WORK)/flat_$*.tsv.tmp TRANSITIONS_OUT=$(HANDOFF_WORK)/transitions_$*.sdc.tmp \
-		$(HANDOFF_OPENROAD) scripts/handoff_flat.tcl > $(HANDOFF_WORK)/flat_$*.log 2>&1 \
-		|| (tail -5 $(HANDOFF_WORK)/flat_$*.log; exit 1)
-	mv $(HANDOFF_WORK)/flat_$*.tsv.tmp $(HANDOFF_WORK)/flat_$*.tsv
-	mv $(HANDOFF_WORK)/transitions_$*.sdc.tmp $(HANDOFF_WORK)/transitions_$*.sdc
+	$(HANDOFF_ENV) CORNER=$* FIGURES_OUT=$@.tmp $(HANDOFF_OPENROAD) scripts/handoff_flat.tcl \
+		> $(HANDOFF_WORK)/flat_$*.log 2>&1 || (tail -5 $(HANDOFF_WORK)/flat_$*.log; exit 1)
+	mv $@.tmp $@
 
 # The report is kept when the figures disagree, and the target fails.
 $(HANDOFF)/checks/model_against_flat.txt: $(HANDOFF)/gooding_mud_SS.lib $(HANDOFF)/gooding_mud.v \
@@ -96,6 +95,7 @@ $(HANDOFF)/checks/model_against_flat.txt: $(HANDOFF)/gooding_mud_SS.lib $(HANDOF
 		TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) REPORT_OUT=$(HANDOFF_WORK)/model_against_flat.txt \
 		$(HANDOFF_STA) scripts/handoff_model_top.tcl > $(HANDOFF_WORK)/model_top.log 2>&1 \
 		|| (cp $(HANDOFF_WORK)/model_against_flat.txt $@.failed; tail -5 $(HANDOFF_WORK)/model_top.log; exit 1)
+	rm -f $@.failed
 	cp $(HANDOFF_WORK)/model_against_flat.txt $@
 
 $(HANDOFF)/checks/sdc_%.txt: $(HANDOFF)/gooding_mud_%.sdc $(HANDOFF)/gooding_mud.v $(HANDOFF)/gooding_mud_SS.spef \
