@@ -38,9 +38,10 @@ route: cts
 ECO_SWAPS := $(RESULTS)/5_4_eco.odb
 ECO_DB := $(RESULTS)/5_5_eco_repair.odb
 
-# The repair's detailed route stopped on DRT-1231 at pins of untouched flops in its
-# third pass, twice in run 16, after each stop had been met by routing the pin's net
-# again. The flow therefore goes on from the swaps unless ECO_REPAIR=1.
+# The repair's detailed route stopped on DRT-1231 (a pin without an access point) in
+# its third pass in run 16, and again at another pin once the first pin's net had been
+# taken out and routed again. The flow therefore goes on from the swaps unless
+# ECO_REPAIR=1.
 ECO_REPAIR ?= 0
 ifeq ($(ECO_REPAIR),0)
 ECO_DB := $(RESULTS)/5_4_eco_route.odb
