@@ -3,7 +3,7 @@ Gooding-MUD design review
 
 The faults below were found in the plan by working concrete cases through
 it against the statement of work, R1 to R13 before design work and R14 to
-R17 in a second reading. R18 to R21 were found later, in the records of
+R17 in a second reading. R18 to R23 were found later, in the records of
 the sign-off runs. Each row gives a failing case, its severity, the
 fix now in the specification and the test or run that covers it. Runs are the plusargs runs of the top-level testbench
 (``tb/gooding_mud_tb.sv``) and the model tests (``tests/test_model.py``).
@@ -203,8 +203,9 @@ Findings from the sign-off runs
        the original before (run 11g) and of each copy after, and compares
        the databases around every repair that can clone: placement, clock
        tree, global route and the ECO. The record is in
-       ``runs/r15_register_clones.rst``. The own check still compares
-       detailed placement only, which stays open.
+       ``runs/r15_register_clones.rst``. The own check compares the
+       placement before its repair with the final layout, so that it sees
+       the clones of every later stage.
      - the clone record of run 15, with slack from runs 11g and 15
    * - R20
      - Run 12's static drop is 2.57% on ``VSS`` (18.0 mV at
@@ -245,6 +246,33 @@ Findings from the sign-off runs
      - the SDC checks of ``make handoff``: each SDC read alone by OpenSTA
        with the netlist and SPEF (run 13: func setup +0.17 ps, hold
        +13.58 ps, shift setup +664.52 ps, as in sign-off)
+   * - R22
+     - The hook after the tree hung each memory's clock pin on the
+       nearest register leaf. In run 15 the leaf that took
+       ``u_sample_buffer0`` drove its registers at 78.3 ps of clock slew
+       at TT, against the limit of 60 ps, and the memory pins read 82.8
+       ps at SS.
+     - serious
+     - Each memory has a clock buffer of its own, of the leaf buffer's
+       cell, beside its clock pin and driven by the net above the nearest
+       leaf (``flow/post_cts.tcl``). On run 14's placement the memory
+       pins read 22.0 ps and the register pins 46.9 ps at SS.
+     - sign-off's clock check and the own clock report on every whole
+       run (run 16: memory pins 21.6 ps at SS, and the write data of
+       ``u_sample_buffer0`` meets hold)
+   * - R23
+     - The first flop of each scan chain is timed from its ``scan_in``
+       port, so sign-off holds its clock arrival within 5% of the period
+       (47.05 ps) of the mean. The stitching picks that flop by placement
+       alone, and in run 15 the head of one chain arrived 50 ps before the
+       mean at SS.
+     - moderate
+     - After the tree each chain starts on the clock leaf whose arrival
+       lies nearest the mean arrival of the chain's flops
+       (``flow/scan_reorder.tcl``). On run 14's placement every head lay
+       within 4.5 ps of its chain's mean.
+     - sign-off's port skew check on every whole run (run 16: 33.4 ps
+       for ``clk`` at SS)
 
 Adopted as found sound
 ----------------------

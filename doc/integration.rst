@@ -9,10 +9,9 @@ This manual gives what the top level needs to place, connect, clock,
 power and test each instance. The function and the registers are in the
 specification and the interface manual.
 
-Figures measured on a layout name the run that made them. Most come from
-run 12 (commit 92bb09e, RTL 40b00a6). The IR drop and the open items come
-from run 15 (commit 57f71a3, finished with a6c2ecd), the latest whole
-``make signoff``, which is not signed off either. Every table of measured
+Figures measured on a layout name the run that made them. They come from
+run 16 (commit 525083e, finished with 07a42e1, RTL 40b00a6), the latest
+whole ``make signoff``, which is not signed off. Every table of measured
 figures is renewed from the run that is handed over.
 
 Outline and orientation
@@ -54,7 +53,7 @@ outline and 24 nm wide, one per track. West and east pins are on M4,
 south and north pins on M5. ``flow/pins.tcl`` spreads each edge's pins
 evenly over a span kept clear of the memories, so the positions are the
 same in every run. The coordinates below are pin centres along the edge,
-from run 12's final database.
+from run 16's final database.
 
 .. list-table::
    :header-rows: 1
@@ -190,14 +189,14 @@ IR drop
 
 The static IR-drop limit of 3% per rail covers the block and the top
 together, since their drops add. The block's own drop, from sign-off's
-``ir`` check of run 15 at TT (0.7 V) with the workload's 85.58 mW and the
+``ir`` check of run 16 at TT (0.7 V) with the workload's 85.68 mW and the
 memories at the specification's 3, 2 and 1 mW, leaves the top the rest.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's worst drop, run 15
+     - Block's worst drop, run 16
      - Where
      - Left for the top
    * - ``VDD``
@@ -205,9 +204,9 @@ memories at the specification's 3, 2 and 1 mW, leaves the top the rest.
      - tap memory, (8.9, 11.4) um
      - 12.98 mV, 1.85%
    * - ``VSS``
-     - 7.71 mV, 1.10%
-     - (108.2, 96.7) um
-     - 13.29 mV, 1.90%
+     - 7.85 mV, 1.12%
+     - (108.3, 96.7) um
+     - 13.15 mV, 1.88%
 
 Run 12 read 2.57% (18.0 mV) on ``VSS``: the top ``VSS`` rail under the
 sample buffers had no via to M5 over 43 um, because the memory grid's
@@ -228,11 +227,11 @@ registers. For timing across the block boundary, the top therefore
 balances the clock at the block's pin so that this mean arrival lines up
 with the top's own registers. The table gives the insertion from the pin
 to the register clock pins, each register taken midway between its early
-and late arrival, from sign-off's timing check of run 12 with extracted
+and late arrival, from sign-off's timing check of run 16 with extracted
 parasitics. It is the same in ``func`` and ``shift``. The clock ports
 are taken as driven by BUFx2_ASAP7_75t_L, like every input.
 
-.. list-table:: Insertion at the registers, sign-off, run 12
+.. list-table:: Insertion at the registers, sign-off, run 16
    :header-rows: 1
 
    * - Clock
@@ -245,50 +244,50 @@ are taken as driven by BUFx2_ASAP7_75t_L, like every input.
    * - ``clk``
      - SS
      - 9,961
-     - 380.0
-     - 341.5
-     - 471.3
-     - 129.9
+     - 450.6
+     - 397.7
+     - 508.4
+     - 110.8
    * - ``clk``
      - TT
      - 9,961
-     - 292.3
-     - 264.1
-     - 384.9
-     - 120.7
+     - 344.7
+     - 306.3
+     - 391.2
+     - 84.9
    * - ``clk``
      - FF
      - 9,961
-     - 244.6
-     - 215.8
-     - 338.4
-     - 122.6
+     - 284.9
+     - 253.6
+     - 326.2
+     - 72.6
    * - ``hclk``
      - SS
      - 200
-     - 192.3
-     - 185.9
-     - 200.4
-     - 14.5
+     - 184.3
+     - 168.3
+     - 198.6
+     - 30.2
    * - ``hclk``
      - TT
      - 200
-     - 141.9
-     - 136.3
-     - 149.2
-     - 12.9
+     - 140.1
+     - 127.6
+     - 152.2
+     - 24.6
    * - ``hclk``
      - FF
      - 200
-     - 113.7
-     - 108.4
-     - 120.6
-     - 12.3
+     - 115.2
+     - 104.5
+     - 126.5
+     - 22.0
 
 The registers that drive or capture a port sit close to the mean, which
 is what the top sees at the boundary.
 
-.. list-table:: Port registers against the mean, sign-off, run 12, ``func``
+.. list-table:: Port registers against the mean, sign-off, run 16, ``func``
    :header-rows: 1
 
    * - Clock
@@ -296,22 +295,22 @@ is what the top sees at the boundary.
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``clk``, 114 port registers
+   * - ``clk``, 115 port registers
      - 47.05 ps
-     - 24.9
-     - 18.3
-     - 22.5
-   * - ``hclk``, 115 port registers
+     - 33.4
+     - 21.3
+     - 14.7
+   * - ``hclk``, 116 port registers
      - 125 ps
-     - 7.3
-     - 7.0
-     - 7.0
+     - 15.9
+     - 12.3
+     - 11.3
 
 The project's clock report (``scripts/clock_report.py``) gives the late
 arrival instead, with the eight memory clock pins among the sinks of
 ``clk``, and the slews.
 
-.. list-table:: Late insertion and clock slew, clock report, run 12
+.. list-table:: Late insertion and clock slew, clock report, run 16
    :header-rows: 1
 
    * - Clock
@@ -324,44 +323,44 @@ arrival instead, with the eight memory clock pins among the sinks of
    * - ``clk``
      - SS
      - 9,969
-     - 367.2 / 408.0 / 505.6
-     - 138.4
-     - 64.5
-     - 82.6
+     - 423.7 / 482.0 / 543.9
+     - 120.2
+     - 79.0
+     - 21.6
    * - ``clk``
      - TT
      - 9,969
-     - 279.4 / 309.0 / 407.0
-     - 127.6
-     - 60.4
-     - 78.8
+     - 323.2 / 364.2 / 413.7
+     - 90.5
+     - 70.5
+     - 16.7
    * - ``clk``
      - FF
      - 9,969
-     - 224.0 / 252.8 / 344.6
-     - 120.7
-     - 58.4
-     - 76.9
+     - 263.5 / 295.3 / 337.9
+     - 74.4
+     - 66.3
+     - 14.3
    * - ``hclk``
      - SS
      - 200
-     - 200.3 / 207.2 / 216.7
-     - 16.4
-     - 21.8
+     - 179.6 / 197.9 / 214.2
+     - 34.6
+     - 32.2
      -
    * - ``hclk``
      - TT
      - 200
-     - 144.0 / 150.1 / 158.1
-     - 14.1
-     - 17.4
+     - 134.5 / 148.1 / 161.2
+     - 26.8
+     - 23.5
      -
    * - ``hclk``
      - FF
      - 200
-     - 110.9 / 114.9 / 119.1
-     - 8.2
-     - 15.2
+     - 108.3 / 115.9 / 126.7
+     - 18.3
+     - 19.1
      -
 
 Resets
@@ -411,7 +410,7 @@ the block's mean register arrival. An input budget is the latest time
 after that edge at which the input settles, and an output budget is the
 time that the top's path from the pin to its capture register may take.
 Every minimum is 0, so an input may change as early as the edge, and an
-output changes no earlier than the edge. The slack columns give what run 12 left inside the block at
+output changes no earlier than the edge. The slack columns give what run 16 left inside the block at
 each interface: setup at SS and hold at FF, from sign-off's timing check.
 
 .. list-table::
@@ -420,43 +419,43 @@ each interface: setup at SS and hold at FF, from sign-off's timing check.
    * - Interface
      - Clock
      - Budget, ``func`` (ps)
-     - Run 12 setup slack, SS (ps)
-     - Run 12 hold slack, FF (ps)
+     - Run 16 setup slack, SS (ps)
+     - Run 16 hold slack, FF (ps)
    * - sample stream inputs
      - ``clk``
      - 375
-     - +295.5 (``s_axis_tdata[5]``)
-     - +17.8 (``s_axis_tuser[1]``)
+     - +265.4 (``s_axis_tvalid``)
+     - -3.5 (``s_axis_tdata[1]``)
    * - ``s_axis_tready``
      - ``clk``
      - 375
-     - +179.0
-     - +54.9
+     - +232.1
+     - +54.7
    * - ``m_axis_tready``
      - ``clk``
      - 425
-     - +13.4
-     - +27.2
+     - +33.3
+     - +19.1
    * - LLR stream outputs
      - ``clk``
      - 425
-     - +102.2 (``m_axis_tvalid``)
-     - +35.5 (``m_axis_tdata[29]``)
+     - +149.3 (``m_axis_tvalid``)
+     - +42.1 (``m_axis_tuser[6]``)
    * - AHB-Lite inputs
      - ``hclk``
      - 1,250
-     - +498.3 (``haddr[4]``)
-     - +12.8 (``hwdata[17]``)
+     - +412.5 (``haddr[4]``)
+     - +10.0 (``hwdata[1]``)
    * - AHB-Lite outputs
      - ``hclk``
      - 1,250
-     - +918.3 (``hrdata[26]``)
-     - +60.5 (``hrdata[25]``)
+     - +908.8 (``hresp``)
+     - +44.2 (``hrdata[4]``)
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk``
      - 376.4 (40% of the period)
-     - +307.5 (``scan_in[7]``)
-     - +15.9 (``scan_in[14]``)
+     - +277.9 (``scan_in[10]``)
+     - +0.5 (``scan_in[5]``)
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``hclk``
      - 376.4
@@ -465,14 +464,14 @@ each interface: setup at SS and hold at FF, from sign-off's timing check.
    * - ``rst_n``, ``hresetn``
      - none
      - 941 to the registers
-     - +884.5 (``rst_n``)
+     - +854.1 (``rst_n``)
      -
 
 ``m_axis_tready`` drives the output registers' enables directly, and has
-only 13.4 ps to spare within its 425 ps in run 12. In ``shift`` every
+only 33.3 ps to spare within its 425 ps in run 16. In ``shift`` every
 port has 2.0 ns in and out on its own clock (chain 15 and the AHB-Lite
-ports on ``hclk``, the rest on ``clk``). Run 12 left +2,173.3 ps on the
-inputs and +2,472.0 ps on the outputs at SS, and +12.8 ps and +35.5 ps of
+ports on ``hclk``, the rest on ``clk``). Run 16 left +2,087.5 ps on the
+inputs and +2,473.6 ps on the outputs at SS, and -3.5 ps and +42.1 ps of
 hold at FF. ``test_mode`` and ``scan_en`` are held at 0 in ``func``.
 
 The constraints (``constraints/func.sdc``, ``constraints/shift.sdc``) find
@@ -489,7 +488,7 @@ flop is on a chain except the seven flops of the two reset synchronizers.
 ``scan_en`` is also the test enable of every clock gate, so every gated
 clock runs while it is high, and ``scan_out`` is 0 while it is low.
 
-.. list-table:: Chains, run 12
+.. list-table:: Chains, run 16
    :header-rows: 1
 
    * - Chains
@@ -511,13 +510,13 @@ so the order of flops in a chain differs from run to run. The flow writes
 each chain's clock, length, first and last flop to ``scan_chains.txt`` in
 its reports, which the test program takes from the delivered run. The
 project's scan shift simulation (``make check_scan``) shifts through every
-chain of the final netlist, and passed on run 12. Only the shift mode is
+chain of the final netlist, and passed on run 16. Only the shift mode is
 specified and timed.
 
 Power
 -----
 
-Power comes from sign-off's ``power`` check on run 12: the workload run of
+Power comes from sign-off's ``power`` check on run 16: the workload run of
 the testbench (eight and more back-to-back 512-symbol bursts at 941 ps,
 25.26 us) on the final netlist with extracted parasitics, at TT.
 
@@ -525,17 +524,17 @@ the testbench (eight and more back-to-back 512-symbol bursts at 941 ps,
    :header-rows: 1
 
    * - Group
-     - Run 12 (mW)
+     - Run 16 (mW)
    * - clock network
-     - 7.94
+     - 8.46
    * - registers
-     - 9.32
+     - 9.37
    * - combinational cells
-     - 25.48
+     - 24.90
    * - memories (estimate)
      - 42.96
    * - total, one instance
-     - 85.70
+     - 85.68
    * - of which leakage
      - 1.22
    * - sixteen instances
@@ -560,12 +559,9 @@ The following figures rest on estimates or on a run that is not signed off:
 - The IR drop is static, with ideal supplies on the M9 pins.
 - The clock insertion assumes a BUFx2_ASAP7_75t_L driving each clock pin.
   The top's own driver and wire change the first stage.
-- Run 15 meets setup at SS (+0.006 ps) and misses hold at FF by 8.9 ps
-  at the write data of a sample buffer. It has 80 pins over the slew
-  limit, six register clock pins at 78.3 ps against the clock slew limit
-  of 60 ps, and one port register of ``clk`` 49.9 ps from the mean arrival
-  at SS against 47.05 ps. Its tree differs from run 12's (long clock wires
-  buffered), so the insertion and skew above, from run 12, will move: run
-  15's mean insertion of ``clk`` is 451.3 ps at SS with 115.0 ps of skew.
+- Run 16 meets setup at SS (+0.106 ps) and misses hold at FF by 3.5 ps at
+  ``u_intake.capture_data[1]$_DFF_P_/D``. It has 5 pins over the slew
+  limit at SS, and nine register clock pins at 72.0 ps against the clock
+  slew limit of 60 ps at TT.
 - The DRC deck ran on 79 of the die's 391 windows, with the memories as
   black boxes.

@@ -518,7 +518,10 @@ reset, so that no path runs from ``rst_n`` to an output. Clock gates
 are ICG cells behind ``mud_clock_gate``, with the test enable on
 ``scan_en``. There are 16 chains: chain 15 in the fabric domain and
 chains 0 to 14 in the compute domain, balanced in length and stitched by
-placement. Scan outputs are gated by ``scan_en``, so they are constant in
+placement. After the clock tree each chain is put in clock-leaf order, and
+starts on the leaf whose arrival lies nearest the mean of the chain's
+flops, since its first flop is timed from ``scan_in`` against the mean
+arrival. Scan outputs are gated by ``scan_en``, so they are constant in
 ``func``.
 
 Clock tree
@@ -627,13 +630,15 @@ Memories on the register tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hook before the tree takes the eight memory clock pins off the clock
-net, and the hook after it connects each to the nearest leaf net of the
-register tree. With the memories on the net, the builder put them on one
-tree with the gates and balanced each gate's subtree on its own, which
-clocked gated registers about 100 ps before ungated ones (run 5). On the
-register tree, each memory is clocked with the registers around it, from
-a leaf buffer 10.7 to 47.7 um away in run 12. The memory clock pins are
-not held to the registers' slew limit, and read 78.8 ps at TT in run 12.
+net. With the memories on the net, the builder put them on one tree with
+the gates and balanced each gate's subtree on its own, which clocked gated
+registers about 100 ps before ungated ones (run 5). The hook after the
+tree gives each memory a clock buffer of its own, of the same cell as the
+nearest register leaf's buffer, placed beside the memory's clock pin and
+driven by the net that drives that leaf. Each memory is so clocked with
+the registers around it. In runs 12 to 15 the memory hung on the nearest
+leaf net itself, and in run 15 that leaf's register pins reached 78.3 ps
+of slew at TT, against the limit of 60 ps.
 
 Wire model
 ~~~~~~~~~~
@@ -661,30 +666,31 @@ Insertion and skew
    * - Item
      - Aim
      - Reason
-     - Run 12, sign-off
+     - Run 16, sign-off
    * - insertion of ``clk`` at SS
      - as short as the H-tree allows
      - The 5% early and late derates cost about 10 ps of setup per 100 ps
        of insertion on paths whose branches split near the root. The
        stock tree had 530 ps (run 5a).
-     - 380.0 ps mean
+     - 450.6 ps mean, 110.8 ps of skew
    * - gated against ungated registers
      - the same insertion
      - Paths cross between gated and ungated registers in every unit,
        and the LLR's first stage captures from the ACS.
-     - a gated ACS branch 151 ps after its capture leaf
+     - not measured apart; in run 12 a gated ACS branch arrived 151 ps
+       after its capture leaf
    * - port registers against the mean arrival
      - within 5% of the period (47.05 ps ``clk``, 125 ps ``hclk``)
      - Port budgets count from the mean arrival.
-     - 24.9 ps ``clk``, 7.3 ps ``hclk``
+     - 33.4 ps ``clk``, 15.9 ps ``hclk``
    * - register clock pin slew at TT
      - at most 60 ps
      - sign-off's clock check
-     - 60.86 ps at one pin
+     - 72.0 ps at 9 pins of an LLR gate leaf
    * - memory clock pins
-     - on the register tree's nearest leaf
+     - a buffer of their own beside the nearest register leaf's
      - A memory's read stage is captured by the registers around it.
-     - 10.7 to 47.7 um from the leaf buffer
+     - 21.6 ps of slew at SS (clock report)
 
 The insertion, skew and slew of every corner and mode, as the top level
 needs them, are in the integration notes (``doc/integration.rst``).

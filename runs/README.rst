@@ -200,6 +200,17 @@ placer reports, macros included.
      - 0 (router); 0 deck markers
      - 99,927
      - 21,388
+   * - 16 (r16)
+     - 40b00a6
+     - each memory on a clock buffer of its own, scan chains starting on the leaf nearest their mean arrival; ``make signoff`` from a clean clone of 525083e, the ECO's routed repair stopped twice on DRT-1231 in its third pass, final from the swaps (07a42e1); release 1.0
+     - GDS; sign-off in both modes at SS, TT and FF
+     - +0.1 (sign-off, SS); -63.1 extracted before 154 swaps
+     - 0
+     - -3.5 (sign-off, FF, 1 endpoint)
+     - none
+     - 0 (router); 0 deck markers
+     - 99,804
+     - 21,382
 
 Runs 5 to 10 give the flow's own timing with propagated clocks, estimated
 parasitics and ``scan_en`` free, as the records say. Runs 11 and 11g give
@@ -238,6 +249,11 @@ Records:
   ECO route that stopped on DRT-1231, and its sign-off.
 - ``r15_register_clones.rst``: the registers copied for timing, with
   fanout and slack in run 11g and run 15.
+- ``r15_layout_observations.rst``: the clock wiring over the west BMU and
+  the empty south-east corner, measured on run 15's layout.
+- ``r16_release_run.rst``: run 16, the release run, with the memory clock
+  buffers and the scan chain heads, the ECO route's stops, its sign-off
+  and own checks.
 
 RTL freeze
 ----------
@@ -260,7 +276,10 @@ with the RTL and flow changes of run 12 on commit 92bb09e in 18.7 minutes
 (run 12 shared the machine), and with the scan input buffers and run 12's
 record on commit 3a00c25 in 20.2 minutes (run 13 shared the machine), and
 with the closure fixes, the hand-off stage and run 15's record on commit
-b9c9975 in 16.8 minutes, at 8 threads. On 734592d: 205 tests, design, bench and
+b9c9975 in 16.8 minutes, and with the memory clock buffers and the routed
+repair on commit 525083e in 18.5 minutes, and with the Liberty model's
+measured checks on commit 340ae03 in 22.3 minutes (run 16 shared the
+machine), at 8 threads. On 734592d: 205 tests, design, bench and
 mutants, the four-state reset check, the flow through global placement
 with its checks (die 225.99 x 161.73 um, utilization 55.94%, chains of 651
 or 652 flops and one of 198), and ``signoff --early`` (placement,
