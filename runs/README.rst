@@ -279,7 +279,8 @@ with the closure fixes, the hand-off stage and run 15's record on commit
 b9c9975 in 16.8 minutes, and with the memory clock buffers and the routed
 repair on commit 525083e in 18.5 minutes, and with the Liberty model's
 measured checks on commit 340ae03 in 22.3 minutes (run 16 shared the
-machine), at 8 threads. On 734592d: 205 tests, design, bench and
+machine), and with the pending list of run 16 on commit 680e805 in 22.1
+minutes (run 16's hand-off shared the machine), at 8 threads. On 734592d: 205 tests, design, bench and
 mutants, the four-state reset check, the flow through global placement
 with its checks (die 225.99 x 161.73 um, utilization 55.94%, chains of 651
 or 652 flops and one of 198), and ``signoff --early`` (placement,

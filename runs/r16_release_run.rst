@@ -74,7 +74,10 @@ Sign-off
 passing: clocks failed only on the pending row of port skew, under which
 nothing failed any more, and slack and electrical were open. With the
 pending list of run 16, ``signoff run --record`` on the same layout read
-SIGNOFF OPEN (24 passed; open: slack, clocks, electrical) and wrote ``runs/signoff.csv``.
+SIGNOFF OPEN (24 passed; open: slack, clocks, electrical) and wrote
+``runs/signoff.csv``. ``signoff run --release`` on the release commit
+35b34bb read SIGNOFF FAIL: 25 checks pass, and slack, clocks and
+electrical fail, since the release bars allow no open item.
 
 .. list-table::
    :header-rows: 1

@@ -1,49 +1,46 @@
 # Gooding-MUD
 
-**The design is not signed off.** Run 15, a clean `make signoff` of commit 57f71a3 finished from its routed database with commit a6c2ecd, gave SIGNOFF FAIL: 24 checks pass (the record check failed only because run 12's figures were recorded), including setup at SS (+0.006 ps), static IR drop (VDD 1.15%, VSS 1.10%), DRC, LVS and power. Open (the first four in `signoff/pending`):
+**The design is not signed off.** Release 1.0 is commit 35b34bb (tag `v1.0`). Its run, run 16, is a clean `make signoff` of commit 525083e at 12 threads, finished with commit 07a42e1 after the repair on routed parasitics stopped in its detailed route. With the pending list, `signoff run --record` on it gives SIGNOFF OPEN: 24 checks pass, setup at SS among them (+0.1 ps), port skew, static IR drop (VDD 1.15%, VSS 1.12%), DRC, LVS and power, and every miss is in `signoff/pending`:
 
-- hold at FF, -8.9 ps over 30 endpoints at the write data of a sample buffer;
-- slew over the 320 ps limit at 80 pins at SS (worst 355.6 ps);
-- clock slew 78.3 ps at TT on six register pins that share a leaf with a memory clock pin (limit 60 ps);
-- port skew of `clk` at SS, 49.9 ps against 47.05 ps at one register;
-- the own clock report, which holds every pin of the tree to 60 ps at every corner: 42 pins over at SS, worst 88.0 ps (run 12: 347.8 ps).
+- hold at FF, -3.5 ps at one endpoint, the input `s_axis_tdata[1]` to its capture register;
+- slew at SS at 5 pins, worst 320.2 ps against the Liberty's 320 ps;
+- clock slew at TT, 72.0 ps at 9 register clock pins of one LLR gate leaf (limit 60 ps).
 
-With the pending list, `signoff run --record` on run 15 reads SIGNOFF OPEN. The other own checks pass, the stage table among them (spread 66.3 ps, run by hand on run 15's final database, since the clock report's failure had stopped the own checks' recipe before it; the recipe now runs every check).
-
-The repair on routed parasitics that closes the first two in the flow's view (`make eco ECO_REPAIR=1`: hold +5.0 ps, no slew violation) stopped in its detailed route on DRT-1231 three times, so `make signoff` goes on without it. The fixes for the clock items have been tried on a clock tree stage only. The release 1.0 is not made.
+`signoff run --release` on the release commit gives SIGNOFF FAIL: 25 checks pass, and slack, clocks and electrical fail, since the release bars allow no open item. The repair on routed parasitics (`make eco ECO_REPAIR=1`) closes the first two in the flow's view, but its detailed route stopped twice on DRT-1231 (a pin without an access point), so `make signoff` goes on without it. The own checks pass except the clock report, which holds every pin of the tree to 60 ps at every corner: 29 pins are over at SS (worst 93.2 ps).
 
 Gooding-MUD is a soft-output joint detector for two QPSK users that share one satellite return carrier. It runs max-log forward-backward detection on the 16-state joint trellis of the two users, each with one symbol of ISI memory, and emits four 8-bit LLRs per symbol. It is built as a flat ASAP7 hard macro, `gooding_mud`, for 941 ps (1.0625 GHz) at the slow corner, with eight SRAM macros. Sixteen copies sit on the demodulator die.
 
-![Routed layout](runs/r15_layout.png)
+![Routed layout](runs/r16_layout.png)
 
-Run 15 after detailed routing (`scripts/routed_picture.py`): memories in black with their names, flops coloured by unit (BMU blue, ACS red, LLR green, intake orange, control purple) and the clock tree in black.
+Run 16 after detailed routing (`scripts/routed_picture.py`): memories in black with their names, flops coloured by unit (BMU blue, ACS red, LLR green, intake orange, control purple) and the clock tree in black.
 
 ## Targets
 
-Figures are sign-off's on run 15 unless the row says otherwise (records in `runs/`).
+Figures are sign-off's on run 16 (commit 525083e, finished with 07a42e1) unless the row says otherwise (records in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| throughput, 512-symbol bursts | at most 4.1 cycles per step | 4.0156 | run 15, 57f71a3 |
-| testbench against the model | bit for bit | 12 of 12 runs pass, gate-level simulation 24 of 24 | run 15, 57f71a3 |
-| mutants, coverage | the specification's bars | pass | run 15, 57f71a3 |
-| setup at SS, func, routed | not negative | +0.006 ps (TT +153.1, FF +225.4; shift +657.3) | run 15, a6c2ecd |
-| hold | not negative | -8.9 ps at FF over 30 endpoints (SS +8.1, TT +2.7) | run 15, a6c2ecd |
-| electrical | Liberty and SDC limits | 80 pins over 320 ps at SS, worst 355.6 ps; no capacitance miss | run 15, a6c2ecd |
-| clock slew | 60 ps at the register clock pins at TT | 78.3 ps on 6 pins | run 15, a6c2ecd |
-| port skew | 5% of the period for `clk` | 49.9 ps at SS (47.05 allowed), TT and FF pass | run 15, a6c2ecd |
-| clock latency, skew at SS | reported | 451.3 ps, 115.0 ps | run 15, a6c2ecd |
-| static IR drop | at most 3% per rail | VDD 1.15%, VSS 1.10% (run 12: 2.57% on VSS) | run 15, a6c2ecd |
-| DRC, LVS, routing, supply grid | no violation | pass, 0 markers | run 15, a6c2ecd |
-| die area | at most 36,550 um2 | 36,549 um2 (225.99 x 161.73 um) | run 15, a6c2ecd |
-| power | from the workload | 85.58 mW (clock 8.33, memories 42.96, leakage 1.22) | run 15, a6c2ecd |
-| stage slack (R8) | pipeline stages within 120 ps, each meeting setup | spread 66.3 ps, from `bmu_stage4` (+0.0 ps) to `bmu_stage1` (+66.3 ps); every stage meets setup | `scripts/stage_slack.py`, run 15 |
-| clock tree pins | every pin within 60 ps at every corner | fails: 42 pins over at SS, worst 88.0 ps; registers 83.6 ps, memories 82.8 ps at SS (run 12: 347.8 ps) | `scripts/clock_report.py`, run 15 |
-| cells | about 48,000 | 99,927 placed and routed, cell area 13,302 um2 plus 8,086 um2 of memories, 59.6% | run 15, a6c2ecd |
-| SLVT share | at most 32% of cells | 9.13% | `make check_vt`, run 15 |
-| register fanout | at most 24 sinks | 18 | `make check_fanout`, run 15 |
-| scan chains, four-state reset | each chain shifts; no unknown control output | 16 chains, 10,154 flops; pass | own checks, run 15 |
-| `make test` | passes in CI | 16.8 min at 8 threads, clean clone with an empty home | b9c9975 |
+| throughput, 512-symbol bursts | at most 4.1 cycles per step | 4.0156 | run 16, 525083e |
+| testbench against the model | bit for bit | 16 of 16 bench runs pass, gate-level simulation 24 of 24 | run 16, 525083e |
+| mutants, coverage | the specification's bars | pass | run 16, 525083e |
+| setup at SS, func, routed | not negative | +0.1 ps (TT +167.5, FF +239.7; shift +659.1) | run 16, 07a42e1 |
+| hold | not negative | -3.5 ps at FF at one endpoint (SS +4.4, TT +4.4) | run 16, 07a42e1 |
+| electrical | Liberty and SDC limits | 5 pins over 320 ps at SS, worst 320.2 ps; TT and FF pass; no capacitance miss | run 16, 07a42e1 |
+| clock slew | 60 ps at the register clock pins at TT | 72.0 ps on 9 pins | run 16, 07a42e1 |
+| port skew | 5% of the period for `clk` | 33.4 ps at SS (47.05 allowed) | run 16, 07a42e1 |
+| clock latency, skew at SS | reported | 450.6 ps, 110.8 ps | run 16, 07a42e1 |
+| static IR drop | at most 3% per rail | VDD 1.15%, VSS 1.12% | run 16, 07a42e1 |
+| DRC, LVS, routing, supply grid | no violation | pass, 0 markers | run 16, 07a42e1 |
+| die area | at most 36,550 um2 | 36,549 um2 (225.99 x 161.73 um) | run 16, 07a42e1 |
+| power | from the workload | 85.68 mW (clock 8.46, memories 42.96, leakage 1.22) | run 16, 07a42e1 |
+| stage slack (R8) | pipeline stages within 120 ps, each meeting setup | spread 62.7 ps, from `bmu_stage4` (+0.1 ps) to `bmu_stage1` (+62.8 ps); every stage meets setup | `scripts/stage_slack.py`, run 16 |
+| clock tree pins | every pin within 60 ps at every corner | fails: 29 pins over at SS, worst 93.2 ps; registers 79.0 ps, memories 21.6 ps at SS (run 15: 88.0 ps) | `scripts/clock_report.py`, run 16 |
+| cells | about 48,000 | 99,804 placed and routed, cell area 13,296 um2 plus 8,086 um2 of memories, 59.6% | run 16, 07a42e1 |
+| SLVT share | at most 32% of cells | 8.90% | `make check_vt`, run 16 |
+| register fanout | at most 24 sinks | 18 | `make check_fanout`, run 16 |
+| register clones | listed with fanout and slack | none cloned by the flow from placement to the final layout; the RTL copies in `runs/r15_register_clones.rst` | `scripts/register_clones.py`, run 16 |
+| scan chains, four-state reset | each chain shifts; no unknown control output | 16 chains, 10,154 flops; pass | own checks, run 16 |
+| `make test` | passes in CI | 22.1 min at 8 threads, clean clone of 680e805 with an empty home, a sign-off run sharing the machine | 680e805 |
 
 ## Tools
 
@@ -63,7 +60,7 @@ with pytest.
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco`, `final` | flow stages, in `build/flow/` |
 | `make check_reset`, `check_scan`, `check_vt`, `check_fanout` | own checks of what `signoff` does not measure |
 | `make timing_report STAGE=...`, `clock_spread STAGE=4_cts`, `hold_step` | setup by pipeline stage of a stage's database; spread of the register clock arrivals under a global route; the hold step from the global route's estimate to extraction |
-| `scripts/clock_report.py`, `stage_slack.py`, `register_clones.py` | clock insertion, skew and the slew of every pin of the tree at every corner and mode; worst slack by BMU and LLR stage; registers cloned by repair |
+| `scripts/clock_report.py`, `stage_slack.py`, `register_clones.py`, `layout_regions.py` | clock insertion, skew and the slew of every pin of the tree at every corner and mode; worst slack by BMU and LLR stage; registers cloned by repair; clock wire and power by gate group, and cell and wire density by region |
 
 `build/` holds every generated file and is not part of the repository.
 
