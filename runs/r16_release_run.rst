@@ -284,3 +284,18 @@ are listed below the stages, outside the spread.
      - 49
      - +33.3
      - ``u_llr.u_queue.m_axis_tdata[29]``
+
+Hand-off
+--------
+
+``make handoff`` in ``make signoff`` built every view from run 16's final
+database with the measured Liberty checks of commit 340ae03, and read
+each back: every port has its LEF pin (225 signal pins); the LEF in a
+small top level routed 225 of 225 pins without a violation; the SDC of
+``func`` read alone gave setup +0.11 ps and hold +3.88 ps at SS (on a
+clock crossing's path delay), that of ``shift`` setup +659.07 ps; the SS
+model in a top level matched flat timing at all 94 stream-port figures,
+largest difference 0.01 ps.
+
+``make signoff`` ended with exit status 2, since the own clock report
+failed.

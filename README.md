@@ -21,7 +21,7 @@ Figures are sign-off's on run 16 (commit 525083e, finished with 07a42e1) unless 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | throughput, 512-symbol bursts | at most 4.1 cycles per step | 4.0156 | run 16, 525083e |
-| testbench against the model | bit for bit | 16 of 16 bench runs pass, gate-level simulation 24 of 24 | run 16, 525083e |
+| testbench against the model | bit for bit | bench check 16 of 16 items pass, gate-level simulation 24 of 24 | run 16, 525083e |
 | mutants, coverage | the specification's bars | pass | run 16, 525083e |
 | setup at SS, func, routed | not negative | +0.1 ps (TT +167.5, FF +239.7; shift +659.1) | run 16, 07a42e1 |
 | hold | not negative | -3.5 ps at FF at one endpoint (SS +4.4, TT +4.4) | run 16, 07a42e1 |
@@ -80,12 +80,12 @@ with pytest.
 
 The abstract gives the block's size, its 225 signal pins on M4 (west and east edges) and M5 (north and south), VDD and VSS on the M9 straps, and obstructions over the whole block on M1 to M9, since the block's own mesh fills M8 and M9. It carries no antenna data. write_timing_model leaves the sign-off derates out, so the script times each input check again with the derates (late data against an early clock for setup, the reverse for hold) and the interface's driver, and each output's clock to output at every load of its table. The top level must not derate the model's checks again. The arcs that rest on the SRAMs use typical-only views, so they are estimates there. The integration notes are in `doc/integration.rst`.
 
-| Read-back check (`build/handoff/checks/`) | Result on run 15 |
+| Read-back check (`build/handoff/checks/`) | Result on run 16 |
 |---|---|
 | every port of the netlist has a LEF pin on its edge, supply pins on M9, obstructions on M1 to M9 (`scripts/handoff_pins.py`) | pass, 225 signal pins |
 | the LEF in a small top level, routed from the top's ports | 225 of 225 pins routed, no violation |
-| each SDC read alone by OpenSTA with the netlist and SPEF at SS | func setup +0.01 ps and hold +8.11 ps, shift setup +657.29 ps, as in sign-off |
-| the SS model in a top level against flat timing at the stream ports, 5 ps allowed | pass, 0 of 94 figures differ, largest 0.01 ps (setup) and 0.00 ps (clock to output), with the measured checks; the first models, as written by the tool, missed by up to 35.7 ps |
+| each SDC read alone by OpenSTA with the netlist and SPEF at SS | func setup +0.11 ps (sign-off +0.106 ps), hold +3.88 ps on a clock crossing's path (sign-off's hold at SS +4.35 ps, on another path); shift setup +659.07 ps, as in sign-off |
+| the SS model in a top level against flat timing at the stream ports, 5 ps allowed | pass, 0 of 94 figures differ, largest 0.01 ps (setup) and 0.00 ps (clock to output); the models as written by the tool missed by up to 35.7 ps on run 15 |
 
 ## Repository
 
