@@ -33,22 +33,32 @@ route: cts
 	$(ORFS) route
 
 # The last setup misses are repaired on the routed database by threshold-voltage swaps
-# that keep every wire. Slew, capacitance and hold are then repaired on routed
-# parasitics, and the changed nets are routed again. The flow goes on from that copy.
+# that keep every wire (5_4_eco). The last slew, hold and clock slew misses are then
+# mended by swaps that keep every wire and by moving a clock buffer that drives a leaf
+# from afar, whose two nets alone are routed again (5_5_eco_fix). The flow goes on from
+# that copy.
 ECO_SWAPS := $(RESULTS)/5_4_eco.odb
-ECO_DB := $(RESULTS)/5_5_eco_repair.odb
+ECO_FIX := $(RESULTS)/5_5_eco_fix.odb
+ECO_DB := $(ECO_FIX)
 
-# The repair's detailed route stopped on DRT-1231 (a pin without an access point) in
-# its third pass in run 16, and again at another pin once the first pin's net had been
-# taken out and routed again. The flow therefore goes on from the swaps unless
-# ECO_REPAIR=1.
+# limits of the fixes, in ps: the Liberty's 320 ps of slew and the specification's
+# 60 ps at clock pins, each less a margin, and a hold margin at the fast corner
+ECO_FIX_SLEW_PS ?= 310
+ECO_FIX_CLOCK_SLEW_PS ?= 60
+ECO_FIX_HOLD_PS ?= 2
+
+# The repair on routed parasitics (repair_design and repair_timing -hold, every changed
+# net routed again) stopped in its detailed route on DRT-1231 (a pin without an access
+# point) in its third pass in run 16, and again at another pin once the first pin's net
+# had been taken out and routed again. It runs in place of the fixes with ECO_REPAIR=1.
 ECO_REPAIR ?= 0
-ifeq ($(ECO_REPAIR),0)
-ECO_DB := $(RESULTS)/5_4_eco_route.odb
+ifneq ($(ECO_REPAIR),0)
+ECO_DB := $(RESULTS)/5_5_eco_repair.odb
 endif
 # Hold slack of 95% of the endpoints moved by at most 4.0 ps from the global route's
 # estimate to extraction (run 13, make hold_step), and the repair's new nets are short.
 ECO_HOLD_MARGIN ?= 5
+ECO_TCL := $(CURDIR)/flow/eco_common.tcl
 
 eco: route $(ECO_DB)
 
@@ -58,19 +68,24 @@ $(RESULTS)/5_4_eco_before.spef: $(RESULTS)/5_2_route.odb $(CURDIR)/flow/eco_extr
 $(RESULTS)/5_4_eco_swaps.tsv: $(RESULTS)/5_2_route.odb $(RESULTS)/5_4_eco_before.spef $(CURDIR)/flow/eco_plan.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_plan.tcl RUN_LOG_NAME_STEM=5_4_eco_plan
 
-$(ECO_SWAPS): $(RESULTS)/5_2_route.odb $(RESULTS)/5_4_eco_swaps.tsv $(CURDIR)/flow/eco.tcl
+$(ECO_SWAPS): $(RESULTS)/5_2_route.odb $(RESULTS)/5_4_eco_swaps.tsv $(CURDIR)/flow/eco.tcl $(ECO_TCL)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(RESULTS)/5_5_eco_repair.odb: $(ECO_SWAPS) $(RESULTS)/5_4_eco_before.spef $(CURDIR)/flow/eco_repair.tcl
+$(RESULTS)/5_5_eco_fix.tsv: $(ECO_SWAPS) $(RESULTS)/5_4_eco_before.spef $(CURDIR)/flow/eco_fix_plan.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix_plan.tcl RUN_LOG_NAME_STEM=5_5_eco_fix_plan \
+		ECO_FIX_SLEW_PS=$(ECO_FIX_SLEW_PS) ECO_FIX_CLOCK_SLEW_PS=$(ECO_FIX_CLOCK_SLEW_PS) \
+		ECO_FIX_HOLD_PS=$(ECO_FIX_HOLD_PS)
+
+$(ECO_FIX): $(ECO_SWAPS) $(RESULTS)/5_5_eco_fix.tsv $(CURDIR)/flow/eco_fix.tcl $(ECO_TCL)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_eco_fix
+	cp $(RESULTS)/5_5_eco_fix.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_5_eco_fix.sdc $(RESULTS)/5_route.sdc
+
+$(RESULTS)/5_5_eco_repair.odb: $(ECO_SWAPS) $(RESULTS)/5_4_eco_before.spef $(CURDIR)/flow/eco_repair.tcl $(ECO_TCL)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	cp $(RESULTS)/5_5_eco_repair.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_5_eco_repair.sdc $(RESULTS)/5_route.sdc
-
-$(RESULTS)/5_4_eco_route.odb: $(ECO_SWAPS)
-	cp $(ECO_SWAPS) $@
-	cp $(ECO_SWAPS) $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 
 final: eco
 	$(ORFS) finish

@@ -4,42 +4,14 @@
 # The swaps that eco_plan.tcl chose are applied to the routed database by odb alone,
 # with no resizer or router in the session, so that every wire stays.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 load_design 5_2_route.odb 5_1_grt.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 
 # Every cell keeps its place, outline and pin shapes; any other change stops the stage.
-proc pin_shapes {master} {
-  set shapes {}
-  foreach term [$master getMTerms] {
-    foreach pin [$term getMPins] {
-      foreach box [$pin getGeometry] {
-        lappend shapes [list [$term getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return [lsort $shapes]
-}
-
-proc routed_signal_nets {block} {
-  set routed 0
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    if {[$net getWire] eq "NULL"} {
-      lappend unrouted [$net getName]
-    } else {
-      incr routed
-    }
-  }
-  return [list $routed $unrouted]
-}
-
-lassign [routed_signal_nets $block] routed_before unrouted_before
+lassign [::eco_routed_signal_nets $block] routed_before unrouted_before
 if {[llength $unrouted_before]} {
   error "eco: [llength $unrouted_before] signal nets have no wire before the swaps: [lrange $unrouted_before 0 4]"
 }
@@ -67,7 +39,7 @@ foreach line [split [string trim [read $file]] \n] {
   if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
     error "eco: $name would change outline from $from to $to"
   }
-  if {[pin_shapes $old] ne [pin_shapes $new]} {
+  if {[::eco_pin_shapes $old] ne [::eco_pin_shapes $new]} {
     error "eco: $name would change pins from $from to $to"
   }
   if {![$inst swapMaster $new]} {
@@ -77,7 +49,7 @@ foreach line [split [string trim [read $file]] \n] {
 }
 close $file
 
-lassign [routed_signal_nets $block] routed_after unrouted_after
+lassign [::eco_routed_signal_nets $block] routed_after unrouted_after
 if {[llength $unrouted_after] || $routed_after != $routed_before} {
   error "eco: [llength $unrouted_after] signal nets lost their wires: [lrange $unrouted_after 0 4]"
 }

@@ -5,6 +5,7 @@
 # are legalized around the locked rest, the wires of every net whose pins changed or
 # moved are taken out, and the router routes those nets again from new guides.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 load_design 5_4_eco.odb 5_4_eco.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -105,38 +106,10 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells add
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# A pin without an access point stops the router, also on a net that was not touched.
-# Its net's wires are taken out and the router starts again, up to three times. On
-# run 15's layout the first pass stopped on DRT-1231 at a scan enable pin beside a new
-# cell, and the second ran past that point. Taking out the wires of every net within
-# 1 um of a moved cell as well did not spare the first stop, and made 4,205 nets to
-# route again, where the router's first two passes took 16 and over 20 minutes.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {$attempt == 3 || ![llength $pins]} {
-    error "eco: detailed route failed: $message"
-  }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: no net on $pin"
-    }
-    set net [$iterm getNet]
-    puts "eco: $pin has no access point, net [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+# Taking out the wires of every net within 1 um of a moved cell as well did not spare
+# the router's first stop on run 15, and made 4,205 nets to route again, where the
+# router's first two passes took 16 and over 20 minutes.
+::eco_detailed_route $block $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,0 +1,268 @@
+# run through the flow: make eco (reads 5_4_eco.odb and 5_4_eco_before.spef, writes
+# 5_5_eco_fix.tsv)
+#
+# Plans the last fixes on the routed database after the setup swaps, on routed
+# parasitics, with every trial taken back. eco_fix.tcl applies the plan in a session of
+# its own, since trial swaps in the session that wrote the database dropped routed
+# wires in run 11.
+#   swap  a cell for a twin of another threshold voltage or a hold buffer of the same
+#         outline, so that its wires stay;
+#   move  a clock buffer that drives a register leaf from afar to the middle of its
+#         wire, so that both halves are short; the two nets are routed again.
+# Each plan line is 'swap NAME FROM TO REASON' or 'move NAME X_DBU Y_DBU REASON'.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_4_eco.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+
+# limits, in ps: the Liberty's 320 ps and the specification's 60 ps at clock pins,
+# each less a margin for the step from this extraction to sign-off's
+set slew_limit $::env(ECO_FIX_SLEW_PS)
+set clock_slew_limit $::env(ECO_FIX_CLOCK_SLEW_PS)
+set hold_margin $::env(ECO_FIX_HOLD_PS)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# sta's own commands give seconds
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+proc worst {min_max} {
+  return [ps [sta::worst_slack_cmd $min_max]]
+}
+
+proc fix_report {title} {
+  puts [format "== %s: setup %.2f ps, hold %.2f ps, slew violations %d" $title [worst max] [worst min] \
+    [sta::max_slew_violation_count]]
+}
+
+# twin of a master at another threshold voltage: LVT names end in _L, SLVT in _SL
+proc vt_twin {name to} {
+  global db
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base vt]} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_$to
+  if {$twin eq $name || [$db findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# hold buffers of a buffer's outline at the same threshold voltage, slowest last
+proc hold_twins {name} {
+  global db
+  if {![regexp {^BUFx\d+f?_ASAP7_75t_(L|SL)$} $name -> vt]} {
+    return {}
+  }
+  set master [$db findMaster $name]
+  set twins {}
+  foreach size {1 2 3 4} {
+    set twin [$db findMaster HB${size}xp67_ASAP7_75t_$vt]
+    if {$twin ne "NULL" && [$twin getWidth] == [$master getWidth] && [$twin getHeight] == [$master getHeight]} {
+      lappend twins [$twin getName]
+    }
+  }
+  return $twins
+}
+
+# get_property gives times in the Liberty's unit, ps here
+proc pin_slew {pin} {
+  return [get_property $pin slew_max]
+}
+
+set plan {}
+set before_setup [worst max]
+set before_hold [worst min]
+fix_report "before the fixes, routed parasitics"
+
+# 1. Slew. The driver of each net with a pin over the limit is swapped to its faster
+#    twin when that brings the net under the limit without losing setup or hold.
+set over [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [pin_slew $pin]
+  if {$slew > $slew_limit} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $over $net] || $slew > [pin_slew [get_pins [dict get $over $net]]]} {
+      dict set over $net [get_full_name $pin]
+    }
+  }
+}
+puts "eco_fix: [dict size $over] nets with a pin over $slew_limit ps of slew"
+dict for {net_name pin_name} $over {
+  set driver ""
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    }
+  }
+  if {$driver eq ""} {
+    puts "eco_fix: net $net_name has no cell driver, left"
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set from [get_property $cell ref_name]
+  set to [vt_twin $from SL]
+  if {$to eq ""} {
+    puts "eco_fix: driver [get_full_name $cell] of $net_name ($from) has no faster twin, left"
+    continue
+  }
+  set setup [worst max]
+  set hold [worst min]
+  replace_cell $cell $to
+  set slew [pin_slew [get_pins $pin_name]]
+  if {$slew <= $slew_limit && [worst max] >= min($setup, 0) && [worst min] >= min($hold, 0)} {
+    lappend plan [list swap [get_full_name $cell] $from $to "slew [format %.1f $slew] ps at $pin_name"]
+    puts [format "eco_fix: %s %s -> %s, slew %.1f ps at %s" [get_full_name $cell] $from $to $slew $pin_name]
+  } else {
+    replace_cell $cell $from
+    puts [format "eco_fix: %s -> %s leaves %.1f ps at %s or costs setup or hold, taken back" \
+      [get_full_name $cell] $to $slew $pin_name]
+  }
+}
+fix_report "after the slew swaps"
+
+# 2. Hold. On the worst path to each endpoint under the margin, each cell of the data
+#    path is tried at its slower twin (SLVT to LVT, or a buffer to the hold buffer of
+#    its outline). The trial that brings the endpoint to the margin with the least
+#    delay is kept, if setup stays met and no other endpoint falls under the margin.
+# Path ends die with the first swap, so the endpoints and their data path cells are
+# read first.
+set ends {}
+foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+  -slack_max $hold_margin] {
+  set cells {}
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+      continue
+    }
+    lappend cells [get_full_name $cell]
+  }
+  lappend ends [list [get_full_name [get_property $end endpoint]] $cells]
+}
+puts "eco_fix: [llength $ends] endpoints under $hold_margin ps of hold"
+foreach entry $ends {
+  lassign $entry endpoint cell_names
+  set slack [get_property [get_pins $endpoint] slack_min]
+  if {$slack >= $hold_margin} {
+    continue
+  }
+  set cells [lmap name $cell_names {get_cells $name}]
+  set best ""
+  set setup [worst max]
+  foreach cell $cells {
+    set from [get_property $cell ref_name]
+    set candidates [concat [list [vt_twin $from L]] [hold_twins $from]]
+    foreach to $candidates {
+      if {$to eq ""} {
+        continue
+      }
+      set worst_hold [worst min]
+      replace_cell $cell $to
+      set trial [get_property [get_pins $endpoint] slack_min]
+      set trial_hold [worst min]
+      set trial_setup [worst max]
+      replace_cell $cell $from
+      # setup stays met, the endpoint gains, and no endpoint falls below the worst
+      if {$trial_setup < min($setup, 0) || $trial <= $slack || $trial_hold < $worst_hold} {
+        continue
+      }
+      set meets [expr {$trial >= $hold_margin}]
+      if {$best eq "" || ($meets && (![lindex $best 4] || $trial < [lindex $best 3]))
+          || (!$meets && ![lindex $best 4] && $trial > [lindex $best 3])} {
+        set best [list $cell $from $to $trial $meets]
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts [format "eco_fix: no swap mends hold at %s (%.2f ps)" $endpoint $slack]
+    continue
+  }
+  lassign $best cell from to trial
+  replace_cell $cell $to
+  lappend plan [list swap [get_full_name $cell] $from $to [format "hold %.2f to %.2f ps at %s" $slack $trial $endpoint]]
+  puts [format "eco_fix: %s %s -> %s, hold %.2f -> %.2f ps at %s" [get_full_name $cell] $from $to $slack $trial $endpoint]
+}
+fix_report "after the hold swaps"
+
+# 3. Clock slew at register clock pins. Where a buffer that drives such a leaf is the
+#    only load of its input net, it moves to the middle between its own driver and the
+#    centroid of its sinks, so that each half of the wire is short.
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[pin_slew $pin] > $clock_slew_limit} {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+}
+puts "eco_fix: [dict size $leaves] clock nets with a register pin over $clock_slew_limit ps of slew"
+dict for {net_name pins} $leaves {
+  set net [$block findNet $net_name]
+  set driver NULL
+  set sx 0
+  set sy 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr sinks
+    }
+  }
+  if {$driver eq "NULL" || $sinks == 0} {
+    puts "eco_fix: clock net $net_name has no cell driver, left"
+    continue
+  }
+  set buffer [$driver getInst]
+  set input [$buffer findITerm A]
+  if {![string match BUF* [[$buffer getMaster] getName]] || $input eq "NULL"} {
+    puts "eco_fix: clock net $net_name is driven by [[$buffer getMaster] getName] [$buffer getName], left"
+    continue
+  }
+  set upstream [$input getNet]
+  set source NULL
+  set loads 0
+  foreach iterm [$upstream getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$source eq "NULL" || $loads != 1 || [llength [$upstream getBTerms]]} {
+    puts "eco_fix: [$buffer getName] shares its input net [$upstream getName], left"
+    continue
+  }
+  lassign [$source getAvgXY] ok ux uy
+  set cx [expr {$sx / $sinks}]
+  set cy [expr {$sy / $sinks}]
+  set box [$buffer getBBox]
+  set x [expr {round(($ux + $cx) / 2.0 - ([$box xMax] - [$box xMin]) / 2.0)}]
+  set y [expr {round(($uy + $cy) / 2.0 - ([$box yMax] - [$box yMin]) / 2.0)}]
+  lappend plan [list move [$buffer getName] $x $y [format "clock slew %.1f ps at %d pins of %s" \
+    [tcl::mathfunc::max {*}[lmap pin $pins {pin_slew [get_pins $pin]}]] [llength $pins] $net_name]]
+  puts [format "eco_fix: move %s from (%.2f, %.2f) to (%.2f, %.2f) um, between %s and %d sinks of %s" \
+    [$buffer getName] [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {$x / 1000.0}] \
+    [expr {$y / 1000.0}] [[$source getInst] getName] $sinks $net_name]
+}
+
+set file [open $::env(RESULTS_DIR)/5_5_eco_fix.tsv w]
+foreach item $plan {
+  puts $file [join $item \t]
+}
+close $file
+puts "eco_fix: [llength $plan] fixes planned"
