@@ -35,11 +35,13 @@ route: cts
 # The last setup misses are repaired on the routed database by threshold-voltage swaps
 # that keep every wire (5_4_eco). The last slew, hold and clock slew misses are then
 # mended by swaps that keep every wire and by moving a clock buffer that drives a leaf
-# from afar, whose two nets alone are routed again (5_5_eco_fix). The flow goes on from
-# that copy.
+# from afar, whose two nets alone are routed again (5_5_eco_fix). The move shifts that
+# leaf's clock, so a second round of setup swaps runs on the new extraction (5_6_eco).
+# The flow goes on from that copy.
 ECO_SWAPS := $(RESULTS)/5_4_eco.odb
 ECO_FIX := $(RESULTS)/5_5_eco_fix.odb
-ECO_DB := $(ECO_FIX)
+ECO_SECOND := $(RESULTS)/5_6_eco.odb
+ECO_DB := $(ECO_SECOND)
 
 # limits of the fixes, in ps: the Liberty's 320 ps of slew and the specification's
 # 60 ps at clock pins, each less a margin, and a hold margin at the fast corner
@@ -62,24 +64,35 @@ ECO_TCL := $(CURDIR)/flow/eco_common.tcl
 
 eco: route $(ECO_DB)
 
-$(RESULTS)/5_4_eco_before.spef: $(RESULTS)/5_2_route.odb $(CURDIR)/flow/eco_extract.tcl
+$(RESULTS)/5_4_eco_before.spef: $(RESULTS)/5_2_route.odb $(CURDIR)/flow/eco_extract.tcl $(ECO_TCL)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 
-$(RESULTS)/5_4_eco_swaps.tsv: $(RESULTS)/5_2_route.odb $(RESULTS)/5_4_eco_before.spef $(CURDIR)/flow/eco_plan.tcl
+$(RESULTS)/5_4_eco_swaps.tsv: $(RESULTS)/5_2_route.odb $(RESULTS)/5_4_eco_before.spef $(CURDIR)/flow/eco_plan.tcl $(ECO_TCL)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_plan.tcl RUN_LOG_NAME_STEM=5_4_eco_plan
 
 $(ECO_SWAPS): $(RESULTS)/5_2_route.odb $(RESULTS)/5_4_eco_swaps.tsv $(CURDIR)/flow/eco.tcl $(ECO_TCL)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(RESULTS)/5_5_eco_fix.tsv: $(ECO_SWAPS) $(RESULTS)/5_4_eco_before.spef $(CURDIR)/flow/eco_fix_plan.tcl
+$(RESULTS)/5_5_eco_fix.tsv: $(ECO_SWAPS) $(RESULTS)/5_4_eco_before.spef $(CURDIR)/flow/eco_fix_plan.tcl $(ECO_TCL)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix_plan.tcl RUN_LOG_NAME_STEM=5_5_eco_fix_plan \
 		ECO_FIX_SLEW_PS=$(ECO_FIX_SLEW_PS) ECO_FIX_CLOCK_SLEW_PS=$(ECO_FIX_CLOCK_SLEW_PS) \
 		ECO_FIX_HOLD_PS=$(ECO_FIX_HOLD_PS)
 
 $(ECO_FIX): $(ECO_SWAPS) $(RESULTS)/5_5_eco_fix.tsv $(CURDIR)/flow/eco_fix.tcl $(ECO_TCL)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_eco_fix
-	cp $(RESULTS)/5_5_eco_fix.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_5_eco_fix.sdc $(RESULTS)/5_route.sdc
+
+SECOND_ROUND = ECO_IN=5_5_eco_fix ECO_IN_SDC=5_5_eco_fix ECO_ROUND=5_6_eco
+
+$(RESULTS)/5_6_eco_before.spef: $(ECO_FIX) $(CURDIR)/flow/eco_extract.tcl $(ECO_TCL)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract $(SECOND_ROUND)
+
+$(RESULTS)/5_6_eco_swaps.tsv: $(ECO_FIX) $(RESULTS)/5_6_eco_before.spef $(CURDIR)/flow/eco_plan.tcl $(ECO_TCL)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_plan.tcl RUN_LOG_NAME_STEM=5_6_eco_plan $(SECOND_ROUND)
+
+$(ECO_SECOND): $(ECO_FIX) $(RESULTS)/5_6_eco_swaps.tsv $(CURDIR)/flow/eco.tcl $(ECO_TCL)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco $(SECOND_ROUND)
+	cp $(RESULTS)/5_6_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_6_eco.sdc $(RESULTS)/5_route.sdc
 
 $(RESULTS)/5_5_eco_repair.odb: $(ECO_SWAPS) $(RESULTS)/5_4_eco_before.spef $(CURDIR)/flow/eco_repair.tcl $(ECO_TCL)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair \

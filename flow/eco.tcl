@@ -1,11 +1,11 @@
-# run through the flow: make eco (reads 5_2_route.odb and 5_4_eco_swaps.tsv, writes
-# 5_4_eco.odb)
+# run through the flow: make eco (reads ECO_IN and ECO_ROUND_swaps.tsv, writes
+# ECO_ROUND.odb; 5_2_route.odb and 5_4_eco in the first round)
 #
 # The swaps that eco_plan.tcl chose are applied to the routed database by odb alone,
 # with no resizer or router in the session, so that every wire stays.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design $::eco_in.odb $::eco_in_sdc.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -17,14 +17,14 @@ if {[llength $unrouted_before]} {
 }
 
 set swapped 0
-set file [open $::env(RESULTS_DIR)/5_4_eco_swaps.tsv]
+set file [open $::env(RESULTS_DIR)/${::eco_round}_swaps.tsv]
 foreach line [split [string trim [read $file]] \n] {
   if {$line eq ""} {
     continue
   }
   set words [split $line \t]
   if {[llength $words] != 3} {
-    error "eco: cannot read '$line' in 5_4_eco_swaps.tsv"
+    error "eco: cannot read '$line' in ${::eco_round}_swaps.tsv"
   }
   lassign $words name from to
   set inst [$block findInst $name]
@@ -60,5 +60,5 @@ global_connect
 check_placement
 
 # The final stage extracts the layout again and reports its timing.
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::eco_round.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::eco_round.sdc

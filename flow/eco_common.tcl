@@ -1,4 +1,12 @@
-# procedures of the routed ECO stages (eco.tcl, eco_fix.tcl, eco_repair.tcl)
+# procedures of the routed ECO stages (eco_extract.tcl, eco_plan.tcl, eco.tcl,
+# eco_fix_plan.tcl, eco_fix.tcl, eco_repair.tcl)
+
+# A round of setup swaps reads the database ECO_IN with the constraints ECO_IN_SDC, and
+# names its parasitics, plan and database after ECO_ROUND. The first round runs on the
+# detailed route, the second on the fixes' new route.
+set ::eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_2_route"}]
+set ::eco_in_sdc [expr {[info exists ::env(ECO_IN_SDC)] ? $::env(ECO_IN_SDC) : "5_1_grt"}]
+set ::eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "5_4_eco"}]
 
 # pin shapes of a master, by terminal and layer, in the master's coordinates
 proc ::eco_pin_shapes {master} {

@@ -11,6 +11,7 @@
 #         wire, so that both halves are short; the two nets are routed again.
 # Each plan line is 'swap NAME FROM TO REASON' or 'move NAME X_DBU Y_DBU REASON'.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 load_design 5_4_eco.odb 5_4_eco.sdc
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
@@ -167,6 +168,14 @@ foreach entry $ends {
     set candidates [concat [list [vt_twin $from L]] [hold_twins $from]]
     foreach to $candidates {
       if {$to eq ""} {
+        continue
+      }
+      # a hold buffer's pins differ: every via on them must still land clear (run 17:
+      # a via of hold15942 lay on HB2xp67's obstruction)
+      set inst [sta::sta_to_db_inst $cell]
+      if {[::eco_pin_shapes [$inst getMaster]] ne [::eco_pin_shapes [$db findMaster $to]]
+          && [catch {::eco_check_pin_access $inst [$inst getMaster] [$db findMaster $to] M1} reason]} {
+        puts "eco_fix: [get_full_name $cell] -> $to refused: $reason"
         continue
       }
       set worst_hold [worst min]

@@ -1,5 +1,5 @@
-# run through the flow: make eco (reads 5_2_route.odb and 5_4_eco_before.spef, writes
-# 5_4_eco_swaps.tsv)
+# run through the flow: make eco (reads ECO_IN and ECO_ROUND_before.spef, writes
+# ECO_ROUND_swaps.tsv; 5_2_route.odb and 5_4_eco in the first round)
 #
 # The repair is planned in a session of its own and only its result is kept: the
 # resizer's trial swaps, taken back or not, dropped the routed wires of 6,281 nets
@@ -10,14 +10,15 @@
 # Run 11's first ECO, which also inserted buffers, stopped in the resizer (RSZ-0074:
 # it could not build a buffer tree from the global routes of the routed database).
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # The constraints are those that the global route stage wrote, with the tree built.
 # Reading the project's SDC on top of them left a stale reference pin of an input
 # delay, and the first timing update crashed (ORD-2018).
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design $::eco_in.odb $::eco_in_sdc.sdc
 
 # parasitics of the routed wires
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_spef $::env(RESULTS_DIR)/${::eco_round}_before.spef
 puts "== before the eco, routed parasitics"
 report_tns -digits 1
 report_wns -digits 1
@@ -41,7 +42,7 @@ report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.tsv w]
+set swaps [open $::env(RESULTS_DIR)/${::eco_round}_swaps.tsv w]
 set count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
