@@ -7,8 +7,8 @@
 # wires in run 11.
 #   swap  a cell for a twin of another threshold voltage or a hold buffer of the same
 #         outline, so that its wires stay;
-#   move  a clock buffer that drives a register leaf from afar to the middle of its
-#         wire, so that both halves are short; the two nets are routed again.
+#   move  a clock buffer that drives a register leaf from afar to its registers, so
+#         that their pins sit on a short wire; its two nets are routed again.
 # Each plan line is 'swap NAME FROM TO REASON' or 'move NAME X_DBU Y_DBU REASON'.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
@@ -207,8 +207,10 @@ foreach entry $ends {
 fix_report "after the hold swaps"
 
 # 3. Clock slew at register clock pins. Where a buffer that drives such a leaf is the
-#    only load of its input net, it moves to the middle between its own driver and the
-#    centroid of its sinks, so that each half of the wire is short.
+#    only load of its input net, it moves to the centroid of its sinks, so that the
+#    register pins sit on a short wire and the long wire carries one pin. In run 17 the
+#    middle of the wire lay over a memory, and the legalizer put the buffer back
+#    beside its old place.
 set leaves [dict create]
 foreach pin [all_registers -clock_pins] {
   if {[pin_slew $pin] > $clock_slew_limit} {
@@ -256,15 +258,14 @@ dict for {net_name pins} $leaves {
     puts "eco_fix: [$buffer getName] shares its input net [$upstream getName], left"
     continue
   }
-  lassign [$source getAvgXY] ok ux uy
   set cx [expr {$sx / $sinks}]
   set cy [expr {$sy / $sinks}]
   set box [$buffer getBBox]
-  set x [expr {round(($ux + $cx) / 2.0 - ([$box xMax] - [$box xMin]) / 2.0)}]
-  set y [expr {round(($uy + $cy) / 2.0 - ([$box yMax] - [$box yMin]) / 2.0)}]
+  set x [expr {round($cx - ([$box xMax] - [$box xMin]) / 2.0)}]
+  set y [expr {round($cy - ([$box yMax] - [$box yMin]) / 2.0)}]
   lappend plan [list move [$buffer getName] $x $y [format "clock slew %.1f ps at %d pins of %s" \
     [tcl::mathfunc::max {*}[lmap pin $pins {pin_slew [get_pins $pin]}]] [llength $pins] $net_name]]
-  puts [format "eco_fix: move %s from (%.2f, %.2f) to (%.2f, %.2f) um, between %s and %d sinks of %s" \
+  puts [format "eco_fix: move %s from (%.2f, %.2f) to (%.2f, %.2f) um, fed by %s, beside the %d sinks of %s" \
     [$buffer getName] [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {$x / 1000.0}] \
     [expr {$y / 1000.0}] [[$source getInst] getName] $sinks $net_name]
 }
