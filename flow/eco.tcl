@@ -11,10 +11,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # Every cell keeps its place, outline and pin shapes; any other change stops the stage.
-lassign [::eco_routed_signal_nets $block] routed_before unrouted_before
-if {[llength $unrouted_before]} {
-  error "eco: [llength $unrouted_before] signal nets have no wire before the swaps: [lrange $unrouted_before 0 4]"
-}
+set routed_before [::eco_count_routed $block "before"]
 
 set swapped 0
 set file [open $::env(RESULTS_DIR)/${::eco_round}_swaps.tsv]
@@ -27,37 +24,13 @@ foreach line [split [string trim [read $file]] \n] {
     error "eco: cannot read '$line' in ${::eco_round}_swaps.tsv"
   }
   lassign $words name from to
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
-  }
-  set old [$inst getMaster]
-  set new [$db findMaster $to]
-  if {[$old getName] ne $from || $new eq "NULL"} {
-    error "eco: $name is [$old getName], not $from, or $to has no LEF"
-  }
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    error "eco: $name would change outline from $from to $to"
-  }
-  if {[::eco_pin_shapes $old] ne [::eco_pin_shapes $new]} {
-    error "eco: $name would change pins from $from to $to"
-  }
-  if {![$inst swapMaster $new]} {
-    error "eco: $name could not be swapped to $to"
-  }
+  ::eco_swap $block $name $from $to 0
   incr swapped
 }
 close $file
 
-lassign [::eco_routed_signal_nets $block] routed_after unrouted_after
-if {[llength $unrouted_after] || $routed_after != $routed_before} {
-  error "eco: [llength $unrouted_after] signal nets lost their wires: [lrange $unrouted_after 0 4]"
-}
-puts "eco: $swapped cells swapped to a twin of another threshold voltage; all $routed_after signal nets keep their wires"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+set routed [::eco_close $block $routed_before]
+puts "eco: $swapped cells swapped to a twin of another threshold voltage; all $routed signal nets keep their wires"
 
 # The final stage extracts the layout again and reports its timing.
 orfs_write_db $::env(RESULTS_DIR)/$::eco_round.odb

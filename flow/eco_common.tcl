@@ -39,6 +39,28 @@ proc ::eco_routed_signal_nets {block} {
   return [list $routed $unrouted]
 }
 
+# Count of routed signal nets; a net without a wire stops the stage.
+proc ::eco_count_routed {block when} {
+  lassign [::eco_routed_signal_nets $block] routed unrouted
+  if {[llength $unrouted]} {
+    error "eco: [llength $unrouted] signal nets have no wire $when: [lrange $unrouted 0 4]"
+  }
+  return $routed
+}
+
+# Ends a stage: every signal net that was routed is still routed, and fill, supply
+# connections and a legal placement follow.
+proc ::eco_close {block routed_before} {
+  set routed [::eco_count_routed $block "at the end"]
+  if {$routed != $routed_before} {
+    error "eco: $routed signal nets are routed at the end, $routed_before before"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  return $routed
+}
+
 # A master's shapes on one layer, placed as the instance is: {terminal x0 y0 x1 y1}
 # for pins, with OBS for obstructions. Rows here are N or FS only.
 proc ::eco_placed_shapes {inst master layer} {
@@ -198,6 +220,64 @@ proc ::eco_check_pin_access {inst old new layer_name} {
     }
   }
   return $checked
+}
+
+# Swaps an instance's master for another of the same outline and terminals. With
+# identical pin shapes the wires stay as they are; otherwise, with check_vias, every via
+# on the pins is checked on the new shapes, and without it the swap stops the stage.
+# Returns the count of vias checked.
+proc ::eco_swap {block name from to check_vias} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  set old [$inst getMaster]
+  set new [[ord::get_db] findMaster $to]
+  if {[$old getName] ne $from || $new eq "NULL"} {
+    error "eco: $name is [$old getName], not $from, or $to has no LEF"
+  }
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    error "eco: $name would change outline from $from to $to"
+  }
+  if {[lmap term [$old getMTerms] {$term getName}] ne [lmap term [$new getMTerms] {$term getName}]} {
+    error "eco: $name would change terminals from $from to $to"
+  }
+  set vias 0
+  if {[::eco_pin_shapes $old] ne [::eco_pin_shapes $new]} {
+    if {!$check_vias} {
+      error "eco: $name would change pins from $from to $to"
+    }
+    set vias [::eco_check_pin_access $inst $old $new M1]
+  }
+  if {![$inst swapMaster $new]} {
+    error "eco: $name could not be swapped to $to"
+  }
+  return $vias
+}
+
+# Legalizes the given instances around the rest, which is locked meanwhile. A new cell
+# that abutted the scan enable pin of a flop left that pin without an access point
+# (DRT-1231 on run 15), so the given cells keep a site clear on either side.
+proc ::eco_legalize {block moved} {
+  set names [dict create]
+  foreach inst $moved {
+    dict set names [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set padded [get_cells [dict keys $names]]
+  set_placement_padding -instances $padded -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances $padded -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
 
 # A pin without an access point stops the router, also on a net that was not touched.

@@ -13,10 +13,7 @@ load_design 5_4_eco.odb 5_4_eco.sdc
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-lassign [::eco_routed_signal_nets $block] routed_before unrouted_before
-if {[llength $unrouted_before]} {
-  error "eco: [llength $unrouted_before] signal nets have no wire before the fixes: [lrange $unrouted_before 0 4]"
-}
+set routed_before [::eco_count_routed $block "before"]
 
 set swaps {}
 set moves {}
@@ -50,28 +47,7 @@ close $file
 # swaps, wires kept
 foreach swap $swaps {
   lassign $swap name from to
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
-  }
-  set old [$inst getMaster]
-  set new [$db findMaster $to]
-  if {[$old getName] ne $from || $new eq "NULL"} {
-    error "eco: $name is [$old getName], not $from, or $to has no LEF"
-  }
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    error "eco: $name would change outline from $from to $to"
-  }
-  if {[lmap term [$old getMTerms] {$term getName}] ne [lmap term [$new getMTerms] {$term getName}]} {
-    error "eco: $name would change terminals from $from to $to"
-  }
-  set vias 0
-  if {[::eco_pin_shapes $old] ne [::eco_pin_shapes $new]} {
-    set vias [::eco_check_pin_access $inst $old $new M1]
-  }
-  if {![$inst swapMaster $new]} {
-    error "eco: $name could not be swapped to $to"
-  }
+  set vias [::eco_swap $block $name $from $to 1]
   puts "eco: $name $from -> $to[expr {$vias ? ", $vias vias checked on new pin shapes" : ""}]"
 }
 
@@ -88,26 +64,11 @@ if {[llength $moves]} {
     }
     lappend moved $inst
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
   foreach move $moves {
     lassign $move name x y
     [$block findInst $name] setLocation $x $y
   }
-  # A site clear on either side of a moved cell, as for the repair's new cells.
-  set padded [get_cells [lmap inst $moved {$inst getName}]]
-  set_placement_padding -instances $padded -left 1 -right 1
-  detailed_placement
-  set_placement_padding -instances $padded -left 0 -right 0
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
+  ::eco_legalize $block $moved
   set nets 0
   foreach inst $moved {
     lassign [$inst getLocation] x y
@@ -128,15 +89,8 @@ if {[llength $moves]} {
   ::eco_detailed_route $block $::env(REPORTS_DIR)/5_5_eco_fix_drc.rpt
 }
 
-lassign [::eco_routed_signal_nets $block] routed_after unrouted_after
-if {[llength $unrouted_after] || $routed_after != $routed_before} {
-  error "eco: [llength $unrouted_after] signal nets have no wire after the fixes: [lrange $unrouted_after 0 4]"
-}
-puts "eco: [llength $swaps] swaps, [llength $moves] moves; all $routed_after signal nets are routed"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+set routed [::eco_close $block $routed_before]
+puts "eco: [llength $swaps] swaps, [llength $moves] moves; all $routed signal nets are routed"
 
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco_fix.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco_fix.sdc

@@ -60,32 +60,15 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_report "after the repair, routed parasitics on unchanged nets"
 
 # Only new and resized cells move: the rest is locked while the rows are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 set moved {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]
+      && !([dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName])} {
     lappend moved $inst
   }
 }
-# A new cell that abutted the scan enable pin of a flop left that pin without an
-# access point (DRT-1231 on run 15), so new and resized cells keep a site clear on
-# either side.
-set padded [get_cells [lmap inst $moved {$inst getName}]]
-set_placement_padding -instances $padded -left 1 -right 1
-detailed_placement
-set_placement_padding -instances $padded -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+::eco_legalize $block $moved
 
 set changed 0
 foreach net [$block getNets] {
