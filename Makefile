@@ -34,10 +34,10 @@ route: cts
 
 # The last setup misses are repaired on the routed database by threshold-voltage swaps
 # that keep every wire (5_4_eco). The last slew, hold and clock slew misses are then
-# mended by swaps that keep every wire and by moving a clock buffer that drives a leaf
-# from afar, whose two nets alone are routed again (5_5_eco_fix). The move shifts that
-# leaf's clock, so a second round of setup swaps runs on the new extraction (5_6_eco).
-# The flow goes on from that copy.
+# mended by swaps that keep every wire and, with ECO_FIX_MOVES=1, by moving a clock
+# buffer that drives a leaf from afar, whose two nets alone are routed again
+# (5_5_eco_fix). A second round of setup swaps runs on the extraction of the fixed
+# layout (5_6_eco). The flow goes on from that copy.
 ECO_SWAPS := $(RESULTS)/5_4_eco.odb
 ECO_FIX := $(RESULTS)/5_5_eco_fix.odb
 ECO_SECOND := $(RESULTS)/5_6_eco.odb
@@ -48,6 +48,10 @@ ECO_DB := $(ECO_SECOND)
 ECO_FIX_SLEW_PS ?= 310
 ECO_FIX_CLOCK_SLEW_PS ?= 60
 ECO_FIX_HOLD_PS ?= 2
+# Moves are off: the router's pass over the whole die after one moved buffer found 910
+# spacing violations (263 on M1, 647 on M2) in run 17, as the repair's route had in run
+# 16, on wires it had not been given, and was stopped after 16 minutes.
+ECO_FIX_MOVES ?= 0
 
 # The repair on routed parasitics (repair_design and repair_timing -hold, every changed
 # net routed again) stopped in its detailed route on DRT-1231 (a pin without an access
@@ -76,7 +80,7 @@ $(ECO_SWAPS): $(RESULTS)/5_2_route.odb $(RESULTS)/5_4_eco_swaps.tsv $(CURDIR)/fl
 $(RESULTS)/5_5_eco_fix.tsv: $(ECO_SWAPS) $(RESULTS)/5_4_eco_before.spef $(CURDIR)/flow/eco_fix_plan.tcl $(ECO_TCL)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix_plan.tcl RUN_LOG_NAME_STEM=5_5_eco_fix_plan \
 		ECO_FIX_SLEW_PS=$(ECO_FIX_SLEW_PS) ECO_FIX_CLOCK_SLEW_PS=$(ECO_FIX_CLOCK_SLEW_PS) \
-		ECO_FIX_HOLD_PS=$(ECO_FIX_HOLD_PS)
+		ECO_FIX_HOLD_PS=$(ECO_FIX_HOLD_PS) ECO_FIX_MOVES=$(ECO_FIX_MOVES)
 
 $(ECO_FIX): $(ECO_SWAPS) $(RESULTS)/5_5_eco_fix.tsv $(CURDIR)/flow/eco_fix.tcl $(ECO_TCL)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_eco_fix

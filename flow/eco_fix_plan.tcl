@@ -263,6 +263,11 @@ dict for {net_name pins} $leaves {
   set box [$buffer getBBox]
   set x [expr {round($cx - ([$box xMax] - [$box xMin]) / 2.0)}]
   set y [expr {round($cy - ([$box yMax] - [$box yMin]) / 2.0)}]
+  if {!$::env(ECO_FIX_MOVES)} {
+    puts [format "eco_fix: %s would move beside the %d sinks of %s; moves are off (ECO_FIX_MOVES=0)" \
+      [$buffer getName] $sinks $net_name]
+    continue
+  }
   lappend plan [list move [$buffer getName] $x $y [format "clock slew %.1f ps at %d pins of %s" \
     [tcl::mathfunc::max {*}[lmap pin $pins {pin_slew [get_pins $pin]}]] [llength $pins] $net_name]]
   puts [format "eco_fix: move %s from (%.2f, %.2f) to (%.2f, %.2f) um, fed by %s, beside the %d sinks of %s" \
