@@ -18,6 +18,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 
+# Moves run only with ECO_FIX_MOVES=1 (off in the Makefile, and when it is not set).
 # limits, in ps: the Liberty's 320 ps and the specification's 60 ps at clock pins,
 # each less a margin for the step from this extraction to sign-off's
 set slew_limit $::env(ECO_FIX_SLEW_PS)
@@ -263,7 +264,7 @@ dict for {net_name pins} $leaves {
   set box [$buffer getBBox]
   set x [expr {round($cx - ([$box xMax] - [$box xMin]) / 2.0)}]
   set y [expr {round($cy - ([$box yMax] - [$box yMin]) / 2.0)}]
-  if {!$::env(ECO_FIX_MOVES)} {
+  if {![info exists ::env(ECO_FIX_MOVES)] || !$::env(ECO_FIX_MOVES)} {
     puts [format "eco_fix: %s would move beside the %d sinks of %s; moves are off (ECO_FIX_MOVES=0)" \
       [$buffer getName] $sinks $net_name]
     continue
