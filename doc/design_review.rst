@@ -3,7 +3,7 @@ Gooding-MUD design review
 
 The faults below were found in the plan by working concrete cases through
 it against the statement of work, R1 to R13 before design work and R14 to
-R17 in a second reading. R18 to R23 were found later, in the records of
+R17 in a second reading. R18 to R25 were found later, in the records of
 the sign-off runs. Each row gives a failing case, its severity, the
 fix now in the specification and the test or run that covers it. Runs are the plusargs runs of the top-level testbench
 (``tb/gooding_mud_tb.sv``) and the model tests (``tests/test_model.py``).
@@ -273,6 +273,47 @@ Findings from the sign-off runs
        within 4.5 ps of its chain's mean.
      - sign-off's port skew check on every whole run (run 16: 33.4 ps
        for ``clk`` at SS)
+
+   * - R24
+     - The repair on routed parasitics added 51 cells in run 16 and took out
+       the wires of the 98 nets whose pins changed. The router's first
+       pass then ran over the whole die for 15 minutes and left 1,821
+       violations, 263 of them M1 spacing, and its third pass stopped on
+       DRT-1231 at a pin of a net it had not been given, twice. Sign-off
+       kept hold at FF -3.5 ps at one input and slew 0.2 ps over the
+       limit at 5 pins.
+     - serious
+     - The last slew and hold misses are mended without a new route
+       (``flow/eco_fix_plan.tcl``, ``flow/eco_fix.tcl``): a slew driver
+       takes its SLVT twin, and a buffer on a hold path the hold buffer
+       of its outline, taken only where every via on its pins still lands
+       on the same pin and keeps the M1 spacing from the new cell's other
+       shapes (``flow/eco_common.tcl``). Only a moved clock buffer's two
+       nets are routed again.
+     - ``tests/test_eco_pin_access.py`` (a via off the new pin and a via
+       beside a new obstruction fail); sign-off on run 17: hold at FF
+       +1.0 ps, slew at SS 307.7 ps at worst, no slew pin over
+   * - R25
+     - The tree builder placed the leaf buffer of the LLR first stage's
+       gate (``clkbuf_4_15__f_u_llr.stage1_clock``) 70 um west of its
+       nine registers, with a memory between them, and the buffer on that
+       clock wire over 40 um went in 22 um from the leaf buffer. About 90
+       um of wire remained to the registers, whose clock pins read 72.0
+       ps of slew at TT in run 16 (limit 60 ps).
+     - moderate
+     - Open. The fix stage can move a buffer that drives register clock
+       pins over the limit, where it is the only load of its input net,
+       beside its registers, and route its two nets again
+       (``ECO_FIX_MOVES=1``). On run 16's layout the router's pass over
+       the whole die then found 910 M1 and M2 spacing violations on wires
+       it had not been given and did not converge (run 17), so moves are
+       off. The cause lies in the tree: a leaf buffer of a sparse gated
+       tree stands where the tree's branch ends, not beside its
+       registers, and the buffer on the long wire goes in near the leaf
+       buffer. Moving such a buffer to its registers in the hook after
+       the tree, before routing, is the next fix.
+     - sign-off's clock check (run 17: 72.0 ps at TT on the nine pins,
+       pending)
 
 Adopted as found sound
 ----------------------

@@ -211,6 +211,17 @@ placer reports, macros included.
      - 0 (router); 0 deck markers
      - 99,804
      - 21,382
+   * - 17 (r17)
+     - 40b00a6
+     - the ECO fix stage: slew drivers to their SLVT twins, hold buffers of the cell's outline with every via checked, moves off; run 16's databases to the detailed route, the ECO and later stages with acc5792
+     - GDS; sign-off in both modes at SS, TT and FF
+     - +0.1 (sign-off, SS)
+     - 0
+     - +1.0 (sign-off, FF)
+     - none
+     - 0 (router); 0 deck markers
+     - 99,804
+     - 21,382
 
 Runs 5 to 10 give the flow's own timing with propagated clocks, estimated
 parasitics and ``scan_en`` free, as the records say. Runs 11 and 11g give
@@ -254,6 +265,9 @@ Records:
 - ``r16_release_run.rst``: run 16, the release run, with the memory clock
   buffers and the scan chain heads, the ECO route's stops, its sign-off
   and own checks.
+- ``r17_fix_run.rst``: run 17, the ECO fix stage on run 16's databases,
+  the hold buffers' pin check, the moved clock buffer whose route did not
+  converge, its sign-off and own checks.
 
 RTL freeze
 ----------
