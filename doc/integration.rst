@@ -10,9 +10,10 @@ power and test each instance. The function and the registers are in the
 specification and the interface manual.
 
 Figures measured on a layout name the run that made them. They come from
-run 16 (commit 525083e, finished with 07a42e1, RTL 40b00a6), the latest
-whole ``make signoff``, which is not signed off. Every table of measured
-figures is renewed from the run that is handed over.
+run 17 (run 16's databases to the detailed route, commit 525083e; ECO and
+later stages with commit acc5792), the latest ``make signoff``, which is
+not signed off. Every table of measured figures is renewed from the run
+that is handed over.
 
 Outline and orientation
 -----------------------
@@ -53,7 +54,7 @@ outline and 24 nm wide, one per track. West and east pins are on M4,
 south and north pins on M5. ``flow/pins.tcl`` spreads each edge's pins
 evenly over a span kept clear of the memories, so the positions are the
 same in every run. The coordinates below are pin centres along the edge,
-from run 16's final database.
+from run 17's final database.
 
 .. list-table::
    :header-rows: 1
@@ -189,14 +190,14 @@ IR drop
 
 The static IR-drop limit of 3% per rail covers the block and the top
 together, since their drops add. The block's own drop, from sign-off's
-``ir`` check of run 16 at TT (0.7 V) with the workload's 85.68 mW and the
+``ir`` check of run 17 at TT (0.7 V) with the workload's 85.68 mW and the
 memories at the specification's 3, 2 and 1 mW, leaves the top the rest.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's worst drop, run 16
+     - Block's worst drop, run 17
      - Where
      - Left for the top
    * - ``VDD``
@@ -227,11 +228,11 @@ registers. For timing across the block boundary, the top therefore
 balances the clock at the block's pin so that this mean arrival lines up
 with the top's own registers. The table gives the insertion from the pin
 to the register clock pins, each register taken midway between its early
-and late arrival, from sign-off's timing check of run 16 with extracted
+and late arrival, from sign-off's timing check of run 17 with extracted
 parasitics. It is the same in ``func`` and ``shift``. The clock ports
 are taken as driven by BUFx2_ASAP7_75t_L, like every input.
 
-.. list-table:: Insertion at the registers, sign-off, run 16
+.. list-table:: Insertion at the registers, sign-off, run 17
    :header-rows: 1
 
    * - Clock
@@ -287,7 +288,7 @@ are taken as driven by BUFx2_ASAP7_75t_L, like every input.
 The registers that drive or capture a port sit close to the mean, which
 is what the top sees at the boundary.
 
-.. list-table:: Port registers against the mean, sign-off, run 16, ``func``
+.. list-table:: Port registers against the mean, sign-off, run 17, ``func``
    :header-rows: 1
 
    * - Clock
@@ -310,7 +311,7 @@ The project's clock report (``scripts/clock_report.py``) gives the late
 arrival instead, with the eight memory clock pins among the sinks of
 ``clk``, and the slews.
 
-.. list-table:: Late insertion and clock slew, clock report, run 16
+.. list-table:: Late insertion and clock slew, clock report, run 17
    :header-rows: 1
 
    * - Clock
@@ -410,7 +411,7 @@ the block's mean register arrival. An input budget is the latest time
 after that edge at which the input settles, and an output budget is the
 time that the top's path from the pin to its capture register may take.
 Every minimum is 0, so an input may change as early as the edge, and an
-output changes no earlier than the edge. The slack columns give what run 16 left inside the block at
+output changes no earlier than the edge. The slack columns give what run 17 left inside the block at
 each interface: setup at SS and hold at FF, from sign-off's timing check.
 
 .. list-table::
@@ -419,13 +420,13 @@ each interface: setup at SS and hold at FF, from sign-off's timing check.
    * - Interface
      - Clock
      - Budget, ``func`` (ps)
-     - Run 16 setup slack, SS (ps)
-     - Run 16 hold slack, FF (ps)
+     - Run 17 setup slack, SS (ps)
+     - Run 17 hold slack, FF (ps)
    * - sample stream inputs
      - ``clk``
      - 375
      - +265.4 (``s_axis_tvalid``)
-     - -3.5 (``s_axis_tdata[1]``)
+     - +4.5 (``s_axis_tdata[1]``)
    * - ``s_axis_tready``
      - ``clk``
      - 375
@@ -455,7 +456,7 @@ each interface: setup at SS and hold at FF, from sign-off's timing check.
      - ``clk``
      - 376.4 (40% of the period)
      - +277.9 (``scan_in[10]``)
-     - +0.5 (``scan_in[5]``)
+     - +7.2 (``scan_in[0]``)
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``hclk``
      - 376.4
@@ -468,10 +469,10 @@ each interface: setup at SS and hold at FF, from sign-off's timing check.
      -
 
 ``m_axis_tready`` drives the output registers' enables directly, and has
-only 33.3 ps to spare within its 425 ps in run 16. In ``shift`` every
+only 33.3 ps to spare within its 425 ps in run 17. In ``shift`` every
 port has 2.0 ns in and out on its own clock (chain 15 and the AHB-Lite
-ports on ``hclk``, the rest on ``clk``). Run 16 left +2,087.5 ps on the
-inputs and +2,473.6 ps on the outputs at SS, and -3.5 ps and +42.1 ps of
+ports on ``hclk``, the rest on ``clk``). Run 17 left +2,087.5 ps on the
+inputs and +2,473.6 ps on the outputs at SS, and +4.5 ps and +42.1 ps of
 hold at FF. ``test_mode`` and ``scan_en`` are held at 0 in ``func``.
 
 The constraints (``constraints/func.sdc``, ``constraints/shift.sdc``) find
@@ -488,7 +489,7 @@ flop is on a chain except the seven flops of the two reset synchronizers.
 ``scan_en`` is also the test enable of every clock gate, so every gated
 clock runs while it is high, and ``scan_out`` is 0 while it is low.
 
-.. list-table:: Chains, run 16
+.. list-table:: Chains, run 17
    :header-rows: 1
 
    * - Chains
@@ -510,13 +511,13 @@ so the order of flops in a chain differs from run to run. The flow writes
 each chain's clock, length, first and last flop to ``scan_chains.txt`` in
 its reports, which the test program takes from the delivered run. The
 project's scan shift simulation (``make check_scan``) shifts through every
-chain of the final netlist, and passed on run 16. Only the shift mode is
+chain of the final netlist, and passed on run 17. Only the shift mode is
 specified and timed.
 
 Power
 -----
 
-Power comes from sign-off's ``power`` check on run 16: the workload run of
+Power comes from sign-off's ``power`` check on run 17: the workload run of
 the testbench (eight and more back-to-back 512-symbol bursts at 941 ps,
 25.26 us) on the final netlist with extracted parasitics, at TT.
 
@@ -524,7 +525,7 @@ the testbench (eight and more back-to-back 512-symbol bursts at 941 ps,
    :header-rows: 1
 
    * - Group
-     - Run 16 (mW)
+     - Run 17 (mW)
    * - clock network
      - 8.46
    * - registers
@@ -559,9 +560,8 @@ The following figures rest on estimates or on a run that is not signed off:
 - The IR drop is static, with ideal supplies on the M9 pins.
 - The clock insertion assumes a BUFx2_ASAP7_75t_L driving each clock pin.
   The top's own driver and wire change the first stage.
-- Run 16 meets setup at SS (+0.106 ps) and misses hold at FF by 3.5 ps at
-  ``u_intake.capture_data[1]$_DFF_P_/D``. It has 5 pins over the slew
-  limit at SS, and nine register clock pins at 72.0 ps against the clock
-  slew limit of 60 ps at TT.
+- Run 17 meets setup at SS (+0.106 ps) and hold at FF (+1.0 ps), and no
+  pin is over the slew limit. It has nine register clock pins at 72.0 ps
+  against the clock slew limit of 60 ps at TT.
 - The DRC deck ran on 79 of the die's 391 windows, with the memories as
   black boxes.

@@ -122,3 +122,56 @@ Figures are the flow's, on its extraction at the slow and fast corners.
      - setup +0.1 ps on the new extraction; no swap
    * - final stage, GDS
      - as run 16
+
+Sign-off
+--------
+
+``signoff run`` in ``make signoff``, with run 16's pending list, gave
+SIGNOFF FAIL with 25 checks passing: slack and electrical failed only
+because nothing failed any more under their pending rows (hold at FF and
+slew), and clocks was open on the clock slew row. With those two rows
+removed, ``signoff run --record`` on the same layout read SIGNOFF OPEN:
+27 checks pass, clocks is open, and ``runs/signoff.csv`` was written from
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 17
+     - Run 16
+   * - setup at SS, func
+     - +0.106 ps (TT +167.5, FF +239.7; shift SS +659.1)
+     - the same
+   * - hold
+     - FF +1.0 ps at the scan input of ``u_bmu.u_builder.context_ready[1]``,
+       one of the two endpoints that the plan left (SS +4.4, TT +6.3)
+     - FF -3.5 ps at ``capture_data[1]``
+   * - slew, capacitance
+     - no pin over; worst slew 307.7 ps at SS (``scan_out_gate_13/A``)
+     - 5 pins, worst 320.2 ps
+   * - clock slew at TT
+     - 72.0 ps at 9 of 10,161 register clock pins, pending
+     - the same
+   * - port skew ``clk`` at SS
+     - 33.4 ps (47.05 allowed)
+     - the same
+   * - IR drop, DRC, LVS, routing, power
+     - VDD 1.15%, VSS 1.12%; pass; 85.68 mW
+     - the same
+   * - cells, SLVT share
+     - 99,804; 8,887 SLVT (8.90%)
+     - 99,804; 8.90%
+
+Own checks
+----------
+
+Four-state reset, floorplan, register fanout (18), SLVT share, scan shift
+(16 chains, 10,154 flops), register clones (none by the flow, one clock
+gate split by the tree builder) and stage slack (spread 62.7 ps, every
+stage meets setup) pass. The clock report fails as in run 16: 29 pins over
+60 ps at SS, worst 93.2 ps at ``wire14021/A``; 9 of them are the LLR
+register pins above (79.0 ps at SS), the rest inputs of tree buffers, most
+of them the level-4 buffers of the first burst slot's context gate
+(``clkbuf_4_*_0_u_bmu.gen_slot[1].context_clock``), fed by long branches
+of its tree.

@@ -6,7 +6,7 @@ gooding_mud,core_area_um2,36131.8
 gooding_mud,die_area_um2,36549.4
 gooding_mud,excepted_endpoints,1272
 gooding_mud,exceptions,16
-gooding_mud,hold_slack_ns,-0.003542
+gooding_mud,hold_slack_ns,0.001016
 gooding_mud,max_delays_ns,2.941
 gooding_mud,period_ns,0.941
 gooding_mud,power_mw,85.6814

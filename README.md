@@ -1,45 +1,43 @@
 # Gooding-MUD
 
-**The design is not signed off.** Release 1.0 is commit 35b34bb (tag `v1.0`). Its run, run 16, is a clean `make signoff` of commit 525083e at 12 threads, finished with commit 07a42e1 after the repair on routed parasitics stopped in its detailed route. With the pending list, `signoff run --record` on it gives SIGNOFF OPEN: 24 checks pass, setup at SS among them (+0.1 ps), port skew, static IR drop (VDD 1.15%, VSS 1.12%), DRC, LVS and power, and every miss is in `signoff/pending`:
+**The design is not signed off.** One miss is left, in `signoff/pending`: clock slew at TT, 72.0 ps at 9 register clock pins of one LLR gate leaf, against the specification's 60 ps. The leaf's clock buffer stands 45 um from its registers across a memory; the ECO fix stage can move it beside them, but the detailed route of its two nets did not converge on the routed block (run 17), so moves are off.
 
-- hold at FF, -3.5 ps at one endpoint, the input `s_axis_tdata[1]` to its capture register;
-- slew at SS at 5 pins, worst 320.2 ps against the Liberty's 320 ps;
-- clock slew at TT, 72.0 ps at 9 register clock pins of one LLR gate leaf (limit 60 ps).
+Run 17 is the latest run: run 16's databases up to the detailed route, and the ECO, final, sign-off and hand-off stages of commit acc5792, which add the ECO fix stage (slew drivers to their SLVT twins, hold buffers of the cell's outline where every via still lands on its pin). With the pending list, `signoff run --record` on it gives SIGNOFF OPEN: 27 checks pass, setup at SS (+0.1 ps), hold (+1.0 ps at FF), electrical, port skew, static IR drop (VDD 1.15%, VSS 1.12%), DRC, LVS and power among them, and only clocks is open, on the pending row. The own checks pass except the clock report, which holds every pin of the tree to 60 ps at every corner: 29 pins are over at SS (worst 93.2 ps), 9 of them register pins, the rest tree buffer inputs.
 
-`signoff run --release` on the release commit gives SIGNOFF FAIL: 25 checks pass, and slack, clocks and electrical fail, since the release bars allow no open item. The repair on routed parasitics (`make eco ECO_REPAIR=1`) closes the first two in the flow's view, but its detailed route stopped twice on DRT-1231 (a pin without an access point), so `make signoff` goes on without it. The own checks pass except the clock report, which holds every pin of the tree to 60 ps at every corner: 29 pins are over at SS (worst 93.2 ps).
+Release 1.0 is commit 35b34bb (tag `v1.0`), with run 16: a clean `make signoff` of commit 525083e at 12 threads, finished with commit 07a42e1. `signoff run --release` on it gave SIGNOFF FAIL (25 checks pass; slack, clocks and electrical fail, since the release bars allow no open item), with hold at FF -3.5 ps at one endpoint and 5 slew pins at 320.2 ps at SS besides the clock slew; run 17 closes those two.
 
 Gooding-MUD is a soft-output joint detector for two QPSK users that share one satellite return carrier. It runs max-log forward-backward detection on the 16-state joint trellis of the two users, each with one symbol of ISI memory, and emits four 8-bit LLRs per symbol. It is built as a flat ASAP7 hard macro, `gooding_mud`, for 941 ps (1.0625 GHz) at the slow corner, with eight SRAM macros. Sixteen copies sit on the demodulator die.
 
 ![Routed layout](runs/r16_layout.png)
 
-Run 16 after detailed routing (`scripts/routed_picture.py`): memories in black with their names, flops coloured by unit (BMU blue, ACS red, LLR green, intake orange, control purple) and the clock tree in black.
+Run 16 after detailed routing; run 17 has the same layout with six cells on other masters (`scripts/routed_picture.py`): memories in black with their names, flops coloured by unit (BMU blue, ACS red, LLR green, intake orange, control purple) and the clock tree in black.
 
 ## Targets
 
-Figures are sign-off's on run 16 (commit 525083e, finished with 07a42e1) unless the row says otherwise (records in `runs/`).
+Figures are sign-off's on run 17 (run 16's databases to the detailed route, commit 525083e; the ECO and later stages with commit acc5792) unless the row says otherwise (records in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| throughput, 512-symbol bursts | at most 4.1 cycles per step | 4.0156 | run 16, 525083e |
-| testbench against the model | bit for bit | bench check 16 of 16 items pass, gate-level simulation 24 of 24 | run 16, 525083e |
-| mutants, coverage | the specification's bars | pass | run 16, 525083e |
-| setup at SS, func, routed | not negative | +0.1 ps (TT +167.5, FF +239.7; shift +659.1) | run 16, 07a42e1 |
-| hold | not negative | -3.5 ps at FF at one endpoint (SS +4.4, TT +4.4) | run 16, 07a42e1 |
-| electrical | Liberty and SDC limits | 5 pins over 320 ps at SS, worst 320.2 ps; TT and FF pass; no capacitance miss | run 16, 07a42e1 |
-| clock slew | 60 ps at the register clock pins at TT | 72.0 ps on 9 pins | run 16, 07a42e1 |
-| port skew | 5% of the period for `clk` | 33.4 ps at SS (47.05 allowed) | run 16, 07a42e1 |
-| clock latency, skew at SS | reported | 450.6 ps, 110.8 ps | run 16, 07a42e1 |
-| static IR drop | at most 3% per rail | VDD 1.15%, VSS 1.12% | run 16, 07a42e1 |
-| DRC, LVS, routing, supply grid | no violation | pass, 0 markers | run 16, 07a42e1 |
-| die area | at most 36,550 um2 | 36,549 um2 (225.99 x 161.73 um) | run 16, 07a42e1 |
-| power | from the workload | 85.68 mW (clock 8.46, memories 42.96, leakage 1.22) | run 16, 07a42e1 |
-| stage slack (R8) | pipeline stages within 120 ps, each meeting setup | spread 62.7 ps, from `bmu_stage4` (+0.1 ps) to `bmu_stage1` (+62.8 ps); every stage meets setup | `scripts/stage_slack.py`, run 16 |
-| clock tree pins | every pin within 60 ps at every corner | fails: 29 pins over at SS, worst 93.2 ps; registers 79.0 ps, memories 21.6 ps at SS (run 15: 88.0 ps) | `scripts/clock_report.py`, run 16 |
-| cells | about 48,000 | 99,804 placed and routed, cell area 13,296 um2 plus 8,086 um2 of memories, 59.6% | run 16, 07a42e1 |
-| SLVT share | at most 32% of cells | 8.90% | `make check_vt`, run 16 |
-| register fanout | at most 24 sinks | 18 | `make check_fanout`, run 16 |
-| register clones | listed with fanout and slack | none cloned by the flow from placement to the final layout; the RTL copies in `runs/r15_register_clones.rst` | `scripts/register_clones.py`, run 16 |
-| scan chains, four-state reset | each chain shifts; no unknown control output | 16 chains, 10,154 flops; pass | own checks, run 16 |
+| throughput, 512-symbol bursts | at most 4.1 cycles per step | 4.0156 | run 17, acc5792 |
+| testbench against the model | bit for bit | bench check 16 of 16 items pass, gate-level simulation 24 of 24 | run 17, acc5792 |
+| mutants, coverage | the specification's bars | pass | run 17, acc5792 |
+| setup at SS, func, routed | not negative | +0.1 ps (TT +167.5, FF +239.7; shift +659.1) | run 17, acc5792 |
+| hold | not negative | +1.0 ps at FF (SS +4.4, TT +6.3); run 16: -3.5 ps at FF | run 17, acc5792 |
+| electrical | Liberty and SDC limits | pass at every corner; worst slew 307.7 ps at SS (320 allowed); run 16: 5 pins at 320.2 ps | run 17, acc5792 |
+| clock slew | 60 ps at the register clock pins at TT | 72.0 ps on 9 pins, pending | run 17, acc5792 |
+| port skew | 5% of the period for `clk` | 33.4 ps at SS (47.05 allowed) | run 17, acc5792 |
+| clock latency, skew at SS | reported | 450.6 ps, 110.8 ps | run 17, acc5792 |
+| static IR drop | at most 3% per rail | VDD 1.15%, VSS 1.12% | run 17, acc5792 |
+| DRC, LVS, routing, supply grid | no violation | pass, 0 markers | run 17, acc5792 |
+| die area | at most 36,550 um2 | 36,549 um2 (225.99 x 161.73 um) | run 17, acc5792 |
+| power | from the workload | 85.68 mW (clock 8.46, memories 42.96, leakage 1.22) | run 17, acc5792 |
+| stage slack (R8) | pipeline stages within 120 ps, each meeting setup | spread 62.7 ps, from `bmu_stage4` (+0.1 ps) to `bmu_stage1` (+62.8 ps); every stage meets setup | `scripts/stage_slack.py`, run 17 |
+| clock tree pins | every pin within 60 ps at every corner | fails: 29 pins over at SS, worst 93.2 ps; registers 79.0 ps, memories 21.6 ps at SS (run 15: 88.0 ps) | `scripts/clock_report.py`, run 17 |
+| cells | about 48,000 | 99,804 placed and routed, cell area 13,296 um2 plus 8,086 um2 of memories, 59.6% | run 17, acc5792 |
+| SLVT share | at most 32% of cells | 8.90% | `make check_vt`, run 17 |
+| register fanout | at most 24 sinks | 18 | `make check_fanout`, run 17 |
+| register clones | listed with fanout and slack | none cloned by the flow from placement to the final layout; the RTL copies in `runs/r15_register_clones.rst`, with run 17's figures after | `scripts/register_clones.py`, run 17 |
+| scan chains, four-state reset | each chain shifts; no unknown control output | 16 chains, 10,154 flops; pass | own checks, run 17 |
 | `make test` | passes in CI | 22.1 min at 8 threads, clean clone of 680e805 with an empty home, a sign-off run sharing the machine | 680e805 |
 
 ## Tools
@@ -55,7 +53,7 @@ with pytest.
 | Command | What it does |
 |---|---|
 | `make test` | the test command, about 20 minutes at 8 threads from a clean clone: all pytest tests, `signoff --only lock,design,bench,mutants,coverage`, the four-state reset check, the flow through global placement with its checks, and `signoff --early` on the placed database |
-| `make signoff` | every flow stage to the GDS, with the ECO stages of `make eco` after detailed routing (threshold-voltage swaps, then slew, capacitance and hold repair on routed parasitics and a new route of the changed nets), then `signoff run`, the own checks and `make handoff` |
+| `make signoff` | every flow stage to the GDS, with the ECO stages of `make eco` after detailed routing (threshold-voltage swaps for setup; the fix stage: slew drivers to faster twins and hold buffers of the same outline, wires kept; a second round of setup swaps), then `signoff run`, the own checks and `make handoff` |
 | `make handoff` | the hand-off views of the final database, read back (below) |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco`, `final` | flow stages, in `build/flow/` |
 | `make check_reset`, `check_scan`, `check_vt`, `check_fanout` | own checks of what `signoff` does not measure |
