@@ -19,6 +19,7 @@ HANDOFF_VIEWS := $(HANDOFF)/gooding_mud.gds $(HANDOFF)/gooding_mud.lef $(HANDOFF
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/gooding_mud_$(mode).sdc) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/gooding_mud_$(corner).lib)
 HANDOFF_CHECKS := $(HANDOFF)/checks/pins.tsv $(HANDOFF)/checks/lef_top.txt $(HANDOFF)/checks/model_against_flat.txt \
+	$(HANDOFF)/checks/lvs_netlist.txt \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/checks/sdc_$(mode).txt)
 
 .PHONY: handoff handoff_views
@@ -42,7 +43,7 @@ $(HANDOFF)/gooding_mud_%.spef: $(FINAL_SPEF)
 $(HANDOFF)/gooding_mud.lef $(HANDOFF)/gooding_mud.v $(HANDOFF)/gooding_mud_lvs.v &: $(FINAL_DB) scripts/handoff_physical.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) LEF_OUT=$(HANDOFF)/gooding_mud.lef NETLIST_OUT=$(HANDOFF)/gooding_mud.v \
-		LVS_NETLIST_OUT=$(HANDOFF)/gooding_mud_lvs.v \
+		LVS_NETLIST_OUT=$(HANDOFF)/gooding_mud_lvs.v CELLS_OUT=$(HANDOFF_WORK)/cells.tsv \
 		$(HANDOFF_OPENROAD) scripts/handoff_physical.tcl > $(HANDOFF_WORK)/physical.log 2>&1 \
 		|| (tail -5 $(HANDOFF_WORK)/physical.log; exit 1)
 
@@ -76,6 +77,13 @@ $(HANDOFF)/checks/lef_top.txt: $(HANDOFF)/gooding_mud.lef $(HANDOFF)/gooding_mud
 	$(HANDOFF_ENV) LEF=$(HANDOFF)/gooding_mud.lef NETLIST=$(HANDOFF)/gooding_mud.v REPORT_OUT=$@.tmp \
 		$(HANDOFF_OPENROAD) scripts/handoff_lef_top.tcl > $(HANDOFF_WORK)/lef_top.log 2>&1 \
 		|| (tail -5 $(HANDOFF_WORK)/lef_top.log; exit 1)
+	mv $@.tmp $@
+
+$(HANDOFF)/checks/lvs_netlist.txt: $(HANDOFF)/gooding_mud_lvs.v scripts/handoff_netlist_check.tcl
+	mkdir -p $(@D)
+	$(HANDOFF_ENV) NETLIST=$< CELLS=$(HANDOFF_WORK)/cells.tsv REPORT_OUT=$@.tmp \
+		$(HANDOFF_OPENROAD) scripts/handoff_netlist_check.tcl > $(HANDOFF_WORK)/lvs_netlist.log 2>&1 \
+		|| (tail -5 $(HANDOFF_WORK)/lvs_netlist.log; exit 1)
 	mv $@.tmp $@
 
 # flat timing of the stream ports at SS

@@ -175,3 +175,26 @@ register pins above (79.0 ps at SS), the rest inputs of tree buffers, most
 of them the level-4 buffers of the first burst slot's context gate
 (``clkbuf_4_*_0_u_bmu.gen_slot[1].context_clock``), fed by long branches
 of its tree.
+
+Hand-off
+--------
+
+``make handoff`` in ``make signoff`` wrote every view of run 17 and read
+each back: 225 signal pins on their edges, the abstract routed from a
+small top level's ports (225 of 225, no violation), each SDC read alone
+(func setup +0.11 ps, hold +3.88 ps; shift setup +659.07 ps), and the SS
+model against flat timing at the stream ports (0 of 94 figures differ,
+largest 0.01 ps). The read-back of the LVS netlist
+(``scripts/handoff_netlist_check.tcl``) was added after the run and made
+with ``make`` of its file on run 17's views: 226,984 cells of 159
+masters, as in the final database, and every supply pin on ``VDD`` or
+``VSS``.
+
+Open
+----
+
+- Clock slew at TT, 72.0 ps at nine register pins of the LLR first
+  stage's gate (pending). A fix before routing, in the hook after the
+  tree, that moves such a buffer beside its registers is the next step;
+  the routed ECO's move needs a detailed route that keeps the other wires.
+- The own clock report: 29 pins over 60 ps at SS.

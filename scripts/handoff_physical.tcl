@@ -15,3 +15,14 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { $inst 
 puts "physical-only masters: [lsort $physical]"
 write_verilog -remove_cells $physical $::env(NETLIST_OUT)
 write_verilog -include_pwr_gnd $::env(LVS_NETLIST_OUT)
+
+# cells by master, for the read-back of the LVS netlist
+set counts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict incr counts [[$inst getMaster] getName]
+}
+set output [open $::env(CELLS_OUT) w]
+dict for {master count} $counts {
+  puts $output "$master\t$count"
+}
+close $output

@@ -78,12 +78,15 @@ with pytest.
 
 The abstract gives the block's size, its 225 signal pins on M4 (west and east edges) and M5 (north and south), VDD and VSS on the M9 straps, and obstructions over the whole block on M1 to M9, since the block's own mesh fills M8 and M9. It carries no antenna data. write_timing_model leaves the sign-off derates out, so the script times each input check again with the derates (late data against an early clock for setup, the reverse for hold) and the interface's driver, and each output's clock to output at every load of its table. The top level must not derate the model's checks again. The arcs that rest on the SRAMs use typical-only views, so they are estimates there. The integration notes are in `doc/integration.rst`.
 
-| Read-back check (`build/handoff/checks/`) | Result on run 16 |
+| Read-back check (`build/handoff/checks/`) | Result on run 17 |
 |---|---|
 | every port of the netlist has a LEF pin on its edge, supply pins on M9, obstructions on M1 to M9 (`scripts/handoff_pins.py`) | pass, 225 signal pins |
 | the LEF in a small top level, routed from the top's ports | 225 of 225 pins routed, no violation |
 | each SDC read alone by OpenSTA with the netlist and SPEF at SS | func setup +0.11 ps (sign-off +0.106 ps), hold +3.88 ps on a clock crossing's path (sign-off's hold at SS +4.35 ps, on another path); shift setup +659.07 ps, as in sign-off |
 | the SS model in a top level against flat timing at the stream ports, 5 ps allowed | pass, 0 of 94 figures differ, largest 0.01 ps (setup) and 0.00 ps (clock to output); the models as written by the tool missed by up to 35.7 ps on run 15 |
+| the LVS netlist linked by OpenROAD against the LEFs, its cells counted by master against the final database, every supply pin on `VDD` or `VSS` (`scripts/handoff_netlist_check.tcl`) | pass, 226,984 cells of 159 masters (`make` of that file on run 17's views; run 16: 158 masters) |
+
+Only the SS model is compared with flat timing; the TT and FF models are written, one corner a session, and not compared.
 
 ## Repository
 
