@@ -43,7 +43,7 @@ across the two clocks, a path that sign-off's ``func`` does not have.
        hold buffers, hold +8.0 ps
      - 23 min 9 s
    * - detailed route
-     - 0 violations after 5 iterations (20,438, 3,546, 2,503, 150, 4,
+     - 0 violations after 5 iterations (28,558, 4,109, 2,803, 169, 4,
        0), 37.1 GB
      - 1 h 16 min
    * - ECO, threshold-voltage swaps
