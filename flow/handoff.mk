@@ -19,7 +19,8 @@ HANDOFF_VIEWS := $(HANDOFF)/gooding_mud.gds $(HANDOFF)/gooding_mud.lef $(HANDOFF
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/gooding_mud_$(mode).sdc) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/gooding_mud_$(corner).lib)
 HANDOFF_CHECKS := $(HANDOFF)/checks/pins.tsv $(HANDOFF)/checks/lef_top.txt $(HANDOFF)/checks/model_against_flat.txt \
-	$(HANDOFF)/checks/lvs_netlist.txt \
+	$(HANDOFF)/checks/lvs_netlist.txt $(HANDOFF)/checks/gds.txt \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/checks/liberty_$(corner).txt) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/checks/sdc_$(mode).txt)
 
 .PHONY: handoff handoff_views
@@ -84,6 +85,17 @@ $(HANDOFF)/checks/lvs_netlist.txt: $(HANDOFF)/gooding_mud_lvs.v scripts/handoff_
 	$(HANDOFF_ENV) NETLIST=$< CELLS=$(HANDOFF_WORK)/cells.tsv REPORT_OUT=$@.tmp \
 		$(HANDOFF_OPENROAD) scripts/handoff_netlist_check.tcl > $(HANDOFF_WORK)/lvs_netlist.log 2>&1 \
 		|| (tail -5 $(HANDOFF_WORK)/lvs_netlist.log; exit 1)
+	mv $@.tmp $@
+
+$(HANDOFF)/checks/gds.txt: $(HANDOFF)/gooding_mud.gds $(HANDOFF)/gooding_mud.lef scripts/handoff_gds_check.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_gds_check.py --gds $< --lef $(HANDOFF)/gooding_mud.lef --report $@
+
+# each corner's model read alone, as it was written
+$(HANDOFF)/checks/liberty_%.txt: $(HANDOFF)/gooding_mud_%.lib $(HANDOFF)/gooding_mud.v scripts/handoff_liberty_check.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	LIBERTY=$< NETLIST=$(HANDOFF)/gooding_mud.v REPORT_OUT=$@.tmp $(HANDOFF_STA) scripts/handoff_liberty_check.tcl \
+		> $(HANDOFF_WORK)/liberty_check_$*.log 2>&1 || (tail -5 $(HANDOFF_WORK)/liberty_check_$*.log; exit 1)
 	mv $@.tmp $@
 
 # flat timing of the stream ports at SS

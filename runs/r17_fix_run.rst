@@ -184,11 +184,14 @@ each back: 225 signal pins on their edges, the abstract routed from a
 small top level's ports (225 of 225, no violation), each SDC read alone
 (func setup +0.11 ps, hold +3.88 ps; shift setup +659.07 ps), and the SS
 model against flat timing at the stream ports (0 of 94 figures differ,
-largest 0.01 ps). The read-back of the LVS netlist
-(``scripts/handoff_netlist_check.tcl``) was added after the run and made
-with ``make`` of its file on run 17's views: 226,984 cells of 159
-masters, as in the final database, and every supply pin on ``VDD`` or
-``VSS``.
+largest 0.01 ps). Three read-backs were added after the run and made
+with ``make`` of their files on run 17's views: the LVS netlist
+(``scripts/handoff_netlist_check.tcl``: 226,984 cells of 159 masters, as
+in the final database, every supply pin on ``VDD`` or ``VSS``), the GDS
+(``scripts/handoff_gds_check.py``: one top cell of 225.990 x 161.730 um,
+as the abstract, shapes on M1 to M9) and each corner's model read alone
+(``scripts/handoff_liberty_check.tcl``: 225 ports with a pin each, 307
+arc sets at SS, TT and FF).
 
 Open
 ----

@@ -84,9 +84,11 @@ The abstract gives the block's size, its 225 signal pins on M4 (west and east ed
 | the LEF in a small top level, routed from the top's ports | 225 of 225 pins routed, no violation |
 | each SDC read alone by OpenSTA with the netlist and SPEF at SS | func setup +0.11 ps (sign-off +0.106 ps), hold +3.88 ps on a clock crossing's path (sign-off's hold at SS +4.35 ps, on another path); shift setup +659.07 ps, as in sign-off |
 | the SS model in a top level against flat timing at the stream ports, 5 ps allowed | pass, 0 of 94 figures differ, largest 0.01 ps (setup) and 0.00 ps (clock to output); the models as written by the tool missed by up to 35.7 ps on run 15 |
-| the LVS netlist linked by OpenROAD against the LEFs, its cells counted by master against the final database, every supply pin on `VDD` or `VSS` (`scripts/handoff_netlist_check.tcl`) | pass, 226,984 cells of 159 masters (`make` of that file on run 17's views; run 16: 158 masters) |
+| the LVS netlist linked by OpenROAD against the LEFs, its cells counted by master against the final database, every supply pin on `VDD` or `VSS` (`scripts/handoff_netlist_check.tcl`) | pass, 226,984 cells of 159 masters (run 16: 158 masters) |
+| the GDS read by KLayout: one top cell `gooding_mud`, outline as the abstract's size, shapes on M1 to M9 (`scripts/handoff_gds_check.py`) | pass, 225.990 x 161.730 um, 185 cells |
+| each corner's model read alone by OpenSTA: the cell with a pin for every port of the netlist, and timing arcs (`scripts/handoff_liberty_check.tcl`) | SS, TT and FF pass, 225 ports, 307 arc sets each |
 
-Only the SS model is compared with flat timing; the TT and FF models are written, one corner a session, and not compared.
+Only the SS model is compared with flat timing; the TT and FF models are written, one corner a session, and read back, but not compared. The LVS netlist, GDS and model read-backs were added after run 17 and made with `make` of their files on run 17's views.
 
 ## Repository
 
