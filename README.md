@@ -38,7 +38,7 @@ Figures are sign-off's on run 17 (run 16's databases to the detailed route, comm
 | register fanout | at most 24 sinks | 18 | `make check_fanout`, run 17 |
 | register clones | listed with fanout and slack | none cloned by the flow from placement to the final layout; the RTL copies in `runs/r15_register_clones.rst`, with run 17's figures after | `scripts/register_clones.py`, run 17 |
 | scan chains, four-state reset | each chain shifts; no unknown control output | 16 chains, 10,154 flops; pass | own checks, run 17 |
-| `make test` | passes in CI | 22.1 min at 8 threads, clean clone of 680e805 with an empty home, a sign-off run sharing the machine | 680e805 |
+| `make test` | passes in CI | 21.8 min at 8 threads, clean clone of cf79c1e with an empty home, a detailed route sharing the machine | cf79c1e |
 
 ## Tools
 
