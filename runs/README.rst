@@ -222,6 +222,17 @@ placer reports, macros included.
      - 0 (router); 0 deck markers
      - 99,804
      - 21,382
+   * - 18 (r18)
+     - 40b00a6
+     - ``make signoff`` from a clean clone, started at 7402f84 and moved forward to 8bf4025 before each stage that a commit touched; run 17's figures again
+     - GDS; sign-off in both modes at SS, TT and FF
+     - +0.1 (sign-off, SS)
+     - 0
+     - +1.0 (sign-off, FF)
+     - none
+     - 0 (router); 0 deck markers
+     - 99,804
+     - 21,382
 
 Runs 5 to 10 give the flow's own timing with propagated clocks, estimated
 parasitics and ``scan_en`` free, as the records say. Runs 11 and 11g give
@@ -268,6 +279,8 @@ Records:
 - ``r17_fix_run.rst``: run 17, the ECO fix stage on run 16's databases,
   the hold buffers' pin check, the moved clock buffer whose route did not
   converge, its sign-off and own checks.
+- ``r18_clean_run.rst``: run 18, the fix stage from a clean clone, the
+  commits it was moved through, and its sign-off.
 
 RTL freeze
 ----------

@@ -2,7 +2,7 @@
 
 **The design is not signed off.** One miss is left, in `signoff/pending`: clock slew at TT, 72.0 ps at 9 register clock pins of one LLR gate leaf, against the specification's 60 ps. The leaf's clock buffer stands 45 um from its registers across a memory; the ECO fix stage can move it beside them, but the detailed route of its two nets did not converge on the routed block (run 17), so moves are off.
 
-Run 17 is the latest run: run 16's databases up to the detailed route, and the ECO, final, sign-off and hand-off stages of commit acc5792, which add the ECO fix stage (slew drivers to their SLVT twins, hold buffers of the cell's outline where every via still lands on its pin). With the pending list, `signoff run --record` on it gives SIGNOFF OPEN: 27 checks pass, setup at SS (+0.1 ps), hold (+1.0 ps at FF), electrical, port skew, static IR drop (VDD 1.15%, VSS 1.12%), DRC, LVS and power among them, and only clocks is open, on the pending row. The own checks pass except the clock report, which holds every pin of the tree to 60 ps at every corner: 29 pins are over at SS (worst 93.2 ps), 9 of them register pins, the rest tree buffer inputs.
+Run 17 is the latest run: run 16's databases up to the detailed route, and the ECO, final, sign-off and hand-off stages of commit acc5792, which add the ECO fix stage (slew drivers to their SLVT twins, hold buffers of the cell's outline where every via still lands on its pin). With the pending list, `signoff run --record` on it gives SIGNOFF OPEN: 27 checks pass, setup at SS (+0.1 ps), hold (+1.0 ps at FF), electrical, port skew, static IR drop (VDD 1.15%, VSS 1.12%), DRC, LVS and power among them, and only clocks is open, on the pending row. Run 18, a `make signoff` from a clean clone that was moved forward to commit 8bf4025 before each stage a commit touched, gave the same verdict and the same figures (`runs/r18_clean_run.rst`). The own checks pass except the clock report, which holds every pin of the tree to 60 ps at every corner: 29 pins are over at SS (worst 93.2 ps), 9 of them register pins, the rest tree buffer inputs.
 
 Release 1.0 is commit 35b34bb (tag `v1.0`), with run 16: a clean `make signoff` of commit 525083e at 12 threads, finished with commit 07a42e1. `signoff run --release` on it gave SIGNOFF FAIL (25 checks pass; slack, clocks and electrical fail, since the release bars allow no open item), with hold at FF -3.5 ps at one endpoint and 5 slew pins at 320.2 ps at SS besides the clock slew; run 17 closes those two.
 
@@ -38,7 +38,7 @@ Figures are sign-off's on run 17 (run 16's databases to the detailed route, comm
 | register fanout | at most 24 sinks | 18 | `make check_fanout`, run 17 |
 | register clones | listed with fanout and slack | none cloned by the flow from placement to the final layout; the RTL copies in `runs/r15_register_clones.rst`, with run 17's figures after | `scripts/register_clones.py`, run 17 |
 | scan chains, four-state reset | each chain shifts; no unknown control output | 16 chains, 10,154 flops; pass | own checks, run 17 |
-| `make test` | passes in CI | 21.8 min at 8 threads, clean clone of cf79c1e with an empty home, a detailed route sharing the machine | cf79c1e |
+| `make test` | passes in CI | 16.5 min at 8 threads, clean clone of 8bf4025 with an empty home, another run sharing the machine | 8bf4025 |
 
 ## Tools
 
