@@ -50,8 +50,9 @@ setup at SS +0.106 ps, hold at FF +1.0 ps, no slew pin over, clock slew
 72.0 ps at TT on 9 pins, port skew 33.4 ps, IR drop 1.15% on VDD, DRC,
 LVS and routing clean, 85.68 mW, 99,804 cells, 729,603 um of wire.
 
-The own checks that had ended when the run's figures were taken passed:
-four-state reset, register fanout (18), SLVT share (8.90%), scan shift
-(16 chains) and register clones (none by the flow). The clock report,
-the stage table and ``make handoff`` with the new read-backs were still
-running, and their results are not recorded here.
+The own checks gave run 17's results: four-state reset, floorplan,
+register fanout (18), SLVT share (8.90%), scan shift (16 chains),
+register clones (none by the flow) and stage slack (spread 62.7 ps) pass,
+and the clock report fails on the same 29 pins at SS (worst 93.2 ps).
+``make handoff`` with the new read-backs was still running when these
+figures were taken, and its results are not recorded here.
