@@ -107,6 +107,14 @@ foreach entry $::memory_clock_pins {
 }
 global_connect
 
+# Leaf buffers far from their registers go beside them (flow/clock_slew_fix.tcl), so
+# that the long wire is the one into the buffer, which the next step buffers.
+source [file join [file dirname [info script]] clock_slew_fix.tcl]
+set clock_slew_fix [expr {![info exists ::env(CLOCK_SLEW_FIX)] || $::env(CLOCK_SLEW_FIX)}]
+if {$clock_slew_fix} {
+  ::csf::move_leaf_buffers
+}
+
 # The tree builder leaves wires of up to 151 um between its levels, where a leaf
 # buffer's input reached 224 ps of slew at SS against the specification's 60 ps
 # (run 14's placement). A buffer on every clock wire longer than 40 um brought every
@@ -125,8 +133,19 @@ estimate_parasitics -placement
 report_clock_skew
 report_tns
 report_wns
-if {![info exists ::env(CTS_TRIAL)] || !$::env(CTS_TRIAL)} {
+set trial [expr {[info exists ::env(CTS_TRIAL)] && $::env(CTS_TRIAL)}]
+if {!$trial} {
   repair_timing_helper
+}
+# Clock nets still over the target, such as the gate roots that drive sixteen BUFx24,
+# get smaller buffers as loads (flow/clock_slew_fix.tcl). This runs after the repair,
+# which sizes the buffers that repair_clock_nets put in.
+if {$clock_slew_fix} {
+  ::csf::downsize_loads
+}
+::csf::report $::csf::target_ps
+report_clock_skew
+if {!$trial} {
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement

@@ -1,0 +1,242 @@
+# Clock slew, mended on the built tree (sourced by flow/post_cts.tcl): leaf buffers are
+# moved before the long clock wires are buffered, and loads are made smaller after the
+# timing repair.
+#
+# The tree builder leaves two kinds of pin over the specification's 60 ps:
+# - a leaf buffer standing at its branch point far from its registers. Each of the
+#   eight leaves of the LLR first stage's gate had its buffer 50 to 72 um from the
+#   centre of its registers, one across a memory, and that leaf's registers reached
+#   79.0 ps at SS and 72.0 ps at TT once routed (runs 16 to 18). A buffer further
+#   than the leaf diameter (CTS_CLUSTER_DIAMETER, 30 um) from the centre of its
+#   registers is moved there, so that the long wire is the one into it, which
+#   repair_clock_nets then buffers; the detailed placement after the repair makes
+#   it legal.
+# - a gate's root net that drives sixteen BUFx24 buffers (2.27 fF each), each of which
+#   drives 13 registers or so. The burst context slots' roots reached 87.5 ps at SS
+#   at the far buffers once routed (run 17). The buffer loads of a net over the target
+#   step down one size at a time while their own outputs still meet it.
+#
+# The placement estimate reads lower than the routed figure (run 18's tree: 72.7 ps
+# estimated against 87.5 ps routed at the worst slot buffer), so the target is set
+# below the limit: CLOCK_SLEW_TARGET_PS, 48 by default.
+
+namespace eval ::csf {
+  variable move_um 30.0
+  variable target_ps 48.0
+  # input capacitance ascending (0.82, 1.16 and 2.27 fF at SS in LVT); the tree's own
+  # buffer is last, so a tree buffer steps down at most twice
+  variable sizes {BUFx8 BUFx12 BUFx24}
+}
+if {[info exists ::env(CLOCK_LEAF_MOVE_UM)]} {
+  set ::csf::move_um $::env(CLOCK_LEAF_MOVE_UM)
+}
+if {[info exists ::env(CLOCK_SLEW_TARGET_PS)]} {
+  set ::csf::target_ps $::env(CLOCK_SLEW_TARGET_PS)
+}
+
+proc ::csf::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc ::csf::is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# A leaf: every load is a register's clock pin (memories are not on the tree yet).
+proc ::csf::register_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      return {}
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+proc ::csf::clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc ::csf::centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# 1. Leaf buffers far from their registers go to the registers' centre.
+proc ::csf::move_leaf_buffers {} {
+  variable move_um
+  set limit [ord::microns_to_dbu $move_um]
+  set moved 0
+  foreach net [::csf::clock_nets] {
+    set driver [::csf::driver $net]
+    if {$driver eq "NULL" || ![::csf::is_buffer [$driver getInst]]} {
+      continue
+    }
+    set loads [::csf::register_loads $net]
+    if {![llength $loads]} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $loads]}]
+    set cy [expr {$sy / [llength $loads]}]
+    set inst [$driver getInst]
+    lassign [::csf::centre $inst] bx by
+    set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    set box [$inst getBBox]
+    $inst setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+    puts [format "clock_slew_fix: moved %s (%s, %d registers) %.1f um to the centre of its registers" \
+      [$inst getName] [$net getName] [llength $loads] [expr {[ord::dbu_to_microns $distance]}]]
+  }
+  return $moved
+}
+
+# worst late slew at the slow corner over both edges of a pin
+proc ::csf::pin_slew {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "clock_slew_fix: no timing pin $name"
+  }
+  set scene [sta::find_scenes slow]
+  set worst 0.0
+  foreach vertex [[lindex $pin 0] vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scene max 0 3])}]
+    }
+  }
+  return $worst
+}
+
+proc ::csf::net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set worst [expr {max($worst, [::csf::pin_slew $iterm])}]
+    }
+  }
+  return $worst
+}
+
+# the master of the same family and threshold voltage with another drive
+proc ::csf::sized_master {master size} {
+  set name [$master getName]
+  if {![regexp {^BUF[^_]*(_.*)$} $name -> suffix]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $size$suffix]
+}
+
+# 2. The buffer loads of a net over the target step down one size at a time while their
+#    own outputs stay within it.
+proc ::csf::downsize_loads {} {
+  variable target_ps
+  variable sizes
+  set total 0
+  # slews on the clock network are ideal until the clocks propagate
+  set_propagated_clock [all_clocks]
+  for {set round 1} {$round <= [llength $sizes]} {incr round} {
+    estimate_parasitics -placement
+    set swaps {}
+    set over 0
+    foreach net [::csf::clock_nets] {
+      if {[::csf::driver $net] eq "NULL" || [::csf::net_slew $net] <= $target_ps} {
+        continue
+      }
+      incr over
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![::csf::is_buffer $inst]} {
+          continue
+        }
+        set output [$inst findITerm Y]
+        if {[$output getNet] eq "NULL" || [::csf::net_slew [$output getNet]] > $target_ps} {
+          continue
+        }
+        regexp {^(BUF[^_]*)_} [[$inst getMaster] getName] -> size
+        set index [lsearch -exact $sizes $size]
+        if {$index <= 0} {
+          continue
+        }
+        lappend swaps [list $inst [$inst getMaster] [lindex $sizes [expr {$index - 1}]]]
+      }
+    }
+    puts "clock_slew_fix: round $round, $over clock nets over $target_ps ps at the slow corner, [llength $swaps] buffers to step down"
+    if {![llength $swaps]} {
+      break
+    }
+    foreach swap $swaps {
+      lassign $swap inst master size
+      set smaller [::csf::sized_master $master $size]
+      if {$smaller eq "NULL"} {
+        error "clock_slew_fix: no $size twin of [$master getName]"
+      }
+      $inst swapMaster $smaller
+    }
+    # a step that takes a buffer's own output over the target is undone
+    estimate_parasitics -placement
+    set kept 0
+    foreach swap $swaps {
+      lassign $swap inst master size
+      if {[::csf::net_slew [[$inst findITerm Y] getNet]] > $target_ps} {
+        $inst swapMaster $master
+      } else {
+        incr kept
+      }
+    }
+    puts "clock_slew_fix: round $round kept $kept of [llength $swaps] steps"
+    incr total $kept
+    if {!$kept} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  return $total
+}
+
+# clock pins over a slew at the slow corner, the worst first, into the log
+proc ::csf::report {threshold {count 20}} {
+  set rows {}
+  foreach net [::csf::clock_nets] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set slew [::csf::pin_slew $iterm]
+      if {$slew > $threshold} {
+        lappend rows [list $slew [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set rows [lsort -real -decreasing -index 0 $rows]
+  puts "clock_slew_fix: [llength $rows] clock pins over $threshold ps at the slow corner (placement estimate)"
+  foreach row [lrange $rows 0 [expr {$count - 1}]] {
+    puts [format "clock_slew_fix:   %6.1f ps %s" {*}$row]
+  }
+}
