@@ -26,6 +26,9 @@ namespace eval ::csf {
   # input capacitance ascending (0.82, 1.16 and 2.27 fF at SS in LVT); the tree's own
   # buffer is last, so a tree buffer steps down at most twice
   variable sizes {BUFx8 BUFx12 BUFx24}
+  # drivers step up by drive strength to the next of the ladder
+  variable drive_order {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  variable ladder {BUFx6f BUFx12f BUFx24}
 }
 if {[info exists ::env(CLOCK_LEAF_MOVE_UM)]} {
   set ::csf::move_um $::env(CLOCK_LEAF_MOVE_UM)
@@ -117,6 +120,64 @@ proc ::csf::move_leaf_buffers {} {
   return $moved
 }
 
+# 1b. With CLOCK_TREE_MOVES=1, in place of 1: tree buffers far from what they drive go
+#    to the centre of their loads' pins, the leaves first and then, pass by pass, the levels above them, so that a branch
+#    that the builder left across a memory crosses it once, above its leaves. Dummy
+#    loads (an output left open) do not count.
+proc ::csf::move_tree_buffers {{passes 8}} {
+  variable move_um
+  set limit [ord::microns_to_dbu $move_um]
+  set moved 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set moved_now 0
+    foreach net [::csf::clock_nets] {
+      set driver [::csf::driver $net]
+      if {$driver eq "NULL" || ![::csf::is_buffer [$driver getInst]]} {
+        continue
+      }
+      set sx 0
+      set sy 0
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set output [$load findITerm Y]
+        if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+          continue
+        }
+        lassign [$iterm getAvgXY] ok x y
+        incr sx $x
+        incr sy $y
+        incr count
+      }
+      if {!$count} {
+        continue
+      }
+      set cx [expr {$sx / $count}]
+      set cy [expr {$sy / $count}]
+      set inst [$driver getInst]
+      lassign [::csf::centre $inst] bx by
+      set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
+      if {$distance <= $limit} {
+        continue
+      }
+      set box [$inst getBBox]
+      $inst setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
+      $inst setPlacementStatus PLACED
+      incr moved_now
+      puts [format "clock_slew_fix: pass %d moved %s (%s, %d loads) %.1f um to the centre of its loads" \
+        $pass [$inst getName] [$net getName] $count [expr {[ord::dbu_to_microns $distance]}]]
+    }
+    incr moved $moved_now
+    if {!$moved_now} {
+      break
+    }
+  }
+  return $moved
+}
+
 # worst late slew at the slow corner over both edges of a pin
 proc ::csf::pin_slew {iterm} {
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -155,14 +216,14 @@ proc ::csf::sized_master {master size} {
 
 # 2. The buffer loads of a net over the target step down one size at a time while their
 #    own outputs stay within it.
-proc ::csf::downsize_loads {} {
+proc ::csf::downsize_loads {{parasitics placement}} {
   variable target_ps
   variable sizes
   set total 0
   # slews on the clock network are ideal until the clocks propagate
   set_propagated_clock [all_clocks]
   for {set round 1} {$round <= [llength $sizes]} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
     set swaps {}
     set over 0
     foreach net [::csf::clock_nets] {
@@ -200,7 +261,7 @@ proc ::csf::downsize_loads {} {
       $inst swapMaster $smaller
     }
     # a step that takes a buffer's own output over the target is undone
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
     set kept 0
     foreach swap $swaps {
       lassign $swap inst master size
@@ -216,12 +277,12 @@ proc ::csf::downsize_loads {} {
       break
     }
   }
-  estimate_parasitics -placement
+  estimate_parasitics -$parasitics
   return $total
 }
 
 # clock pins over a slew at the slow corner, the worst first, into the log
-proc ::csf::report {threshold {count 20}} {
+proc ::csf::report {threshold {parasitics "placement estimate"} {count 20}} {
   set rows {}
   foreach net [::csf::clock_nets] {
     foreach iterm [$net getITerms] {
@@ -235,8 +296,78 @@ proc ::csf::report {threshold {count 20}} {
     }
   }
   set rows [lsort -real -decreasing -index 0 $rows]
-  puts "clock_slew_fix: [llength $rows] clock pins over $threshold ps at the slow corner (placement estimate)"
+  puts "clock_slew_fix: [llength $rows] clock pins over $threshold ps at the slow corner ($parasitics)"
   foreach row [lrange $rows 0 [expr {$count - 1}]] {
     puts [format "clock_slew_fix:   %6.1f ps %s" {*}$row]
   }
+}
+
+# the next larger drive of a buffer on the ladder, or NULL at its top
+proc ::csf::stronger_master {master} {
+  variable ladder
+  variable drive_order
+  if {![regexp {^(BUF[^_]*)(_.*)$} [$master getName] -> size suffix]} {
+    return NULL
+  }
+  set rank [lsearch -exact $drive_order $size]
+  if {$rank < 0} {
+    return NULL
+  }
+  foreach step $ladder {
+    if {[lsearch -exact $drive_order $step] > $rank} {
+      return [[ord::get_db] findMaster $step$suffix]
+    }
+  }
+  return NULL
+}
+
+# 3. On global-route parasitics, which see the detours round the memories, the buffer
+#    driving a clock net over the target steps up the ladder, unless that takes its own
+#    input net over the target. Buffers that grow are made legal and their nets routed
+#    again by the caller.
+proc ::csf::upsize_drivers {} {
+  variable target_ps
+  set total 0
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    set swaps {}
+    foreach net [::csf::clock_nets] {
+      set driver [::csf::driver $net]
+      if {$driver eq "NULL" || ![::csf::is_buffer [$driver getInst]] || [::csf::net_slew $net] <= $target_ps} {
+        continue
+      }
+      set inst [$driver getInst]
+      set stronger [::csf::stronger_master [$inst getMaster]]
+      if {$stronger eq "NULL"} {
+        puts "clock_slew_fix: [$inst getName] ([[$inst getMaster] getName]) drives [$net getName] over $target_ps ps and has no larger size, left"
+        continue
+      }
+      lappend swaps [list $inst [$inst getMaster] $stronger [$net getName]]
+    }
+    puts "clock_slew_fix: global route round $round, [llength $swaps] clock net drivers to step up"
+    if {![llength $swaps]} {
+      break
+    }
+    foreach swap $swaps {
+      lassign $swap inst master stronger
+      $inst swapMaster $stronger
+    }
+    estimate_parasitics -global_routing
+    set kept 0
+    foreach swap $swaps {
+      lassign $swap inst master stronger net_name
+      set input [[$inst findITerm A] getNet]
+      if {[::csf::net_slew $input] > $target_ps} {
+        $inst swapMaster $master
+      } else {
+        incr kept
+        puts [format "clock_slew_fix: %s %s -> %s on %s" [$inst getName] [$master getName] [$stronger getName] $net_name]
+      }
+    }
+    incr total $kept
+    if {!$kept} {
+      break
+    }
+  }
+  return $total
 }

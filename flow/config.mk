@@ -86,6 +86,12 @@ export CTS_CLUSTER_DIAMETER = 30
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# Trials of the clock slew fix (flow/clock_slew_fix.tcl), off unless set to 1: every
+# tree buffer to the centre of its loads in place of the leaves alone, and stronger
+# clock drivers on global-route parasitics after the global route.
+export CLOCK_TREE_MOVES ?= 0
+export CLOCK_SLEW_FIX_GRT ?= 0
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 # The hold margin covers the step of the fast corner's hold slack from the global
 # route's estimate to extraction at 99% of the endpoints within 60 ps (7.4 ps in run
 # 13, make hold_step). The repair on routed parasitics in make eco takes the rest.

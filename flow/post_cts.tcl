@@ -112,7 +112,11 @@ global_connect
 source [file join [file dirname [info script]] clock_slew_fix.tcl]
 set clock_slew_fix [expr {![info exists ::env(CLOCK_SLEW_FIX)] || $::env(CLOCK_SLEW_FIX)}]
 if {$clock_slew_fix} {
-  ::csf::move_leaf_buffers
+  if {[info exists ::env(CLOCK_TREE_MOVES)] && $::env(CLOCK_TREE_MOVES)} {
+    ::csf::move_tree_buffers
+  } else {
+    ::csf::move_leaf_buffers
+  }
 }
 
 # The tree builder leaves wires of up to 151 um between its levels, where a leaf
