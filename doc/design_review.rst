@@ -3,7 +3,7 @@ Gooding-MUD design review
 
 The faults below were found in the plan by working concrete cases through
 it against the statement of work, R1 to R13 before design work and R14 to
-R17 in a second reading. R18 to R25 were found later, in the records of
+R17 in a second reading. R18 to R26 were found later, in the records of
 the sign-off runs. Each row gives a failing case, its severity, the
 fix now in the specification and the test or run that covers it. Runs are the plusargs runs of the top-level testbench
 (``tb/gooding_mud_tb.sv``) and the model tests (``tests/test_model.py``).
@@ -301,19 +301,33 @@ Findings from the sign-off runs
        um of wire remained to the registers, whose clock pins read 72.0
        ps of slew at TT in run 16 (limit 60 ps).
      - moderate
-     - Open. The fix stage can move a buffer that drives register clock
-       pins over the limit, where it is the only load of its input net,
-       beside its registers, and route its two nets again
-       (``ECO_FIX_MOVES=1``). On run 16's layout the router's pass over
-       the whole die then found 910 M1 and M2 spacing violations on wires
-       it had not been given and did not converge (run 17), so moves are
-       off. The cause lies in the tree: a leaf buffer of a sparse gated
-       tree stands where the tree's branch ends, not beside its
-       registers, and the buffer on the long wire goes in near the leaf
-       buffer. Moving such a buffer to its registers in the hook after
-       the tree, before routing, is the next fix.
-     - sign-off's clock check (run 17: 72.0 ps at TT on the nine pins,
-       pending)
+     - The hook after the tree moves a leaf buffer that drives registers
+       alone and stands further than the leaf diameter (30 um) from their
+       centre to that centre, before the long wires are buffered, and
+       after the repair steps down the buffer loads of clock nets over 48
+       ps at SS in the placement estimate (``flow/clock_slew_fix.tcl``),
+       which also takes the burst context slots' roots, whose sixteen
+       BUFx24 loads gave 87.5 ps at SS. Routed moves in the fix stage stay
+       off (``ECO_FIX_MOVES=0``): the router's pass over the whole die
+       found 910 M1 and M2 spacing violations on wires it had not been
+       given (run 17).
+     - sign-off's clock check on run 19: 45.4 ps at TT, no register pin
+       over 60 ps. The own clock report still finds 3 wire buffer inputs
+       on the LLR gate's wires across the memory over 60 ps at SS (67.3
+       ps at worst; run 17: 29 pins, 93.2 ps)
+   * - R26
+     - Three select nets of 82 and 127 loads (70 to 88 fF), each driven
+       by one buffer of the placement repair, reach the routed database
+       within a few percent of the Liberty's 320 ps of slew, since the
+       flow's repairs know no fanout limit. In run 19 they read 350.7 ps
+       at SS and 380.6 ps at FF (66 pins over at SS); in run 17 the same
+       nets read 299.9 ps at FF at worst.
+     - moderate
+     - Open. A larger driver or LVT loads leave 370 ps at FF on the
+       routed wires (run 19's record), so the nets must be split before
+       routing: a fanout limit in the flow's constraints, or a load split
+       of high-fanout nets in the repair at global route.
+     - sign-off's electrical check (run 19: pending)
 
 Adopted as found sound
 ----------------------

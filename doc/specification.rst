@@ -554,6 +554,20 @@ placement that took 79 buffers and brought the worst pin of the tree from
 builder's characterization slew had changed nothing (run record
 "Closure trials on runs 12 to 14", section Clock slew).
 
+Two kinds of pin stayed over the limit once routed (runs 16 to 18). The
+builder leaves a leaf buffer at its branch point, which for the eight
+leaves of the LLR first stage's gate lay 50 to 72 um from the centre of
+their registers, across a memory; and the root of each burst context
+slot's gate drives sixteen BUFx24 buffers (2.27 fF each), each of which
+drives about 13 registers. The hook therefore moves a leaf buffer that
+stands further than the leaf diameter (30 um) from the centre of its
+registers to that centre before the long wires are buffered, and after
+the timing repair steps the buffer loads of each clock net over 48 ps at
+SS (placement estimate) down to BUFx12 and then BUFx8, as long as their
+own outputs stay within 48 ps (``flow/clock_slew_fix.tcl``). In run 19
+this moved 11 leaf buffers and stepped 130 buffers down, 16 of them twice, and left no
+clock pin over 48 ps in the placement estimate.
+
 Clock gates
 ~~~~~~~~~~~
 

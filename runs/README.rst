@@ -233,6 +233,17 @@ placer reports, macros included.
      - 0 (router); 0 deck markers
      - 99,804
      - 21,382
+   * - 19 (r19)
+     - 40b00a6
+     - ``make signoff`` from a clean clone of 886dea6, moved to 1bdd128 before the clock tree: leaf buffers far from their registers moved to them, smaller buffer loads on clock nets over 48 ps at SS; clock slew 45.4 ps at TT, but 66 pins of two select nets over the slew limit (350.7 ps at SS)
+     - GDS; sign-off in both modes at SS, TT and FF
+     - +0.1 (sign-off, SS)
+     - 0
+     - +2.5 (sign-off, FF)
+     - none
+     - 0 (router); 0 deck markers
+     - 100,035
+     - 21,379
 
 Runs 5 to 10 give the flow's own timing with propagated clocks, estimated
 parasitics and ``scan_en`` free, as the records say. Runs 11 and 11g give
@@ -281,6 +292,10 @@ Records:
   converge, its sign-off and own checks.
 - ``r18_clean_run.rst``: run 18, the fix stage from a clean clone, the
   commits it was moved through, and its sign-off.
+- ``r19_clock_slew_run.rst``: run 19, the clock hook's leaf moves and
+  smaller loads from a clean clone, the clock slew it closed, the slew
+  miss of two select nets that came with it, and the trials for the
+  clock pins that remain.
 
 RTL freeze
 ----------

@@ -1,43 +1,43 @@
 # Gooding-MUD
 
-**The design is not signed off.** One miss is left, in `signoff/pending`: clock slew at TT, 72.0 ps at 9 register clock pins of one LLR gate leaf, against the specification's 60 ps. The leaf's clock buffer stands 45 um from its registers across a memory; the ECO fix stage can move it beside them, but the detailed route of its two nets did not converge on the routed block (run 17), so moves are off.
+**The design is not signed off.** One miss is left, in `signoff/pending`: slew on three high-fanout select nets, 66 pins over the Liberty's 320 ps at SS (worst 350.7 ps, 380.6 ps at FF). The flow's repairs, which know no fanout limit, leave these nets within a few percent of the limit, and in run 19 the routed wires took them over; a larger driver does not close them on the routed wires, so they must be split before routing (design review R26). Clock slew, the miss of runs 16 to 18, is closed: the clock tree hook now moves a leaf buffer that stands far from its registers to them and gives overloaded clock nets smaller buffer loads (`flow/clock_slew_fix.tcl`), and every register clock pin is within 45.4 ps at TT (limit 60 ps).
 
-Run 17 is the latest run: run 16's databases up to the detailed route, and the ECO, final, sign-off and hand-off stages of commit acc5792, which add the ECO fix stage (slew drivers to their SLVT twins, hold buffers of the cell's outline where every via still lands on its pin). With the pending list, `signoff run --record` on it gives SIGNOFF OPEN: 27 checks pass, setup at SS (+0.1 ps), hold (+1.0 ps at FF), electrical, port skew, static IR drop (VDD 1.15%, VSS 1.12%), DRC, LVS and power among them, and only clocks is open, on the pending row. Run 18, a `make signoff` from a clean clone that was moved forward to commit 8bf4025 before each stage a commit touched, gave the same verdict and the same figures (`runs/r18_clean_run.rst`). The own checks pass except the clock report, which holds every pin of the tree to 60 ps at every corner: 29 pins are over at SS (worst 93.2 ps), 9 of them register pins, the rest tree buffer inputs.
+Run 19 is the latest run: `make signoff NUM_CORES=12` from a clean clone of 886dea6, moved to commit 1bdd128 after placement (its placement is byte for byte run 18's), with the records in `runs/r19_clock_slew_run.rst`. With the pending list, `signoff run --record` on it gives SIGNOFF OPEN: 27 checks pass, setup at SS (+0.09 ps), hold (+2.5 ps at FF), clocks (clock slew 45.4 ps at TT, port skew 41.7 ps at SS), static IR drop (VDD 1.15%, VSS 1.10%), DRC, LVS and power among them, and only electrical is open, on the pending row. The own checks pass except the clock report, which holds every pin of the tree to 60 ps at every corner: 3 pins are over at SS (worst 67.3 ps), inputs of wire buffers on the LLR gate's wires across a memory (run 17: 29 pins, worst 93.2 ps). Run 17, whose sign-off left only the clock slew open, was made with the flow before the clock fix (`runs/r17_fix_run.rst`).
 
-Release 1.0 is commit 35b34bb (tag `v1.0`), with run 16: a clean `make signoff` of commit 525083e at 12 threads, finished with commit 07a42e1. `signoff run --release` on it gave SIGNOFF FAIL (25 checks pass; slack, clocks and electrical fail, since the release bars allow no open item), with hold at FF -3.5 ps at one endpoint and 5 slew pins at 320.2 ps at SS besides the clock slew; run 17 closes those two.
+Release 1.0 is commit 35b34bb (tag `v1.0`), with run 16: a clean `make signoff` of commit 525083e at 12 threads, finished with commit 07a42e1. `signoff run --release` on it gave SIGNOFF FAIL (25 checks pass; slack, clocks and electrical fail, since the release bars allow no open item), with hold at FF -3.5 ps at one endpoint and 5 slew pins at 320.2 ps at SS besides the clock slew. Run 17 closed the hold and slew misses and run 19 the clock slew, but run 19 missed slew on three other nets.
 
 Gooding-MUD is a soft-output joint detector for two QPSK users that share one satellite return carrier. It runs max-log forward-backward detection on the 16-state joint trellis of the two users, each with one symbol of ISI memory, and emits four 8-bit LLRs per symbol. It is built as a flat ASAP7 hard macro, `gooding_mud`, for 941 ps (1.0625 GHz) at the slow corner, with eight SRAM macros. Sixteen copies sit on the demodulator die.
 
-![Routed layout](runs/r16_layout.png)
+![Routed layout](runs/r19_layout.png)
 
-Run 16 after detailed routing; run 17 has the same layout with six cells on other masters (`scripts/routed_picture.py`): memories in black with their names, flops coloured by unit (BMU blue, ACS red, LLR green, intake orange, control purple) and the clock tree in black.
+Run 19 after detailed routing (`scripts/routed_picture.py`): memories in black with their names, flops coloured by unit (BMU blue, ACS red, LLR green, intake orange, control purple) and the clock tree in black.
 
 ## Targets
 
-Figures are sign-off's on run 17 (run 16's databases to the detailed route, commit 525083e; the ECO and later stages with commit acc5792) unless the row says otherwise (records in `runs/`).
+Figures are sign-off's on run 19 (clean clone of 886dea6, moved to commit 1bdd128 after placement) unless the row says otherwise (records in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| throughput, 512-symbol bursts | at most 4.1 cycles per step | 4.0156 | run 17, acc5792 |
-| testbench against the model | bit for bit | bench check 16 of 16 items pass, gate-level simulation 24 of 24 | run 17, acc5792 |
-| mutants, coverage | the specification's bars | pass | run 17, acc5792 |
-| setup at SS, func, routed | not negative | +0.1 ps (TT +167.5, FF +239.7; shift +659.1) | run 17, acc5792 |
-| hold | not negative | +1.0 ps at FF (SS +4.4, TT +6.3); run 16: -3.5 ps at FF | run 17, acc5792 |
-| electrical | Liberty and SDC limits | pass at every corner; worst slew 307.7 ps at SS (320 allowed); run 16: 5 pins at 320.2 ps | run 17, acc5792 |
-| clock slew | 60 ps at the register clock pins at TT | 72.0 ps on 9 pins, pending | run 17, acc5792 |
-| port skew | 5% of the period for `clk` | 33.4 ps at SS (47.05 allowed) | run 17, acc5792 |
-| clock latency, skew at SS | reported | 450.6 ps, 110.8 ps | run 17, acc5792 |
-| static IR drop | at most 3% per rail | VDD 1.15%, VSS 1.12% | run 17, acc5792 |
-| DRC, LVS, routing, supply grid | no violation | pass, 0 markers | run 17, acc5792 |
-| die area | at most 36,550 um2 | 36,549 um2 (225.99 x 161.73 um) | run 17, acc5792 |
-| power | from the workload | 85.68 mW (clock 8.46, memories 42.96, leakage 1.22) | run 17, acc5792 |
-| stage slack (R8) | pipeline stages within 120 ps, each meeting setup | spread 62.7 ps, from `bmu_stage4` (+0.1 ps) to `bmu_stage1` (+62.8 ps); every stage meets setup | `scripts/stage_slack.py`, run 17 |
-| clock tree pins | every pin within 60 ps at every corner | fails: 29 pins over at SS, worst 93.2 ps; registers 79.0 ps, memories 21.6 ps at SS (run 15: 88.0 ps) | `scripts/clock_report.py`, run 17 |
-| cells | about 48,000 | 99,804 placed and routed, cell area 13,296 um2 plus 8,086 um2 of memories, 59.6% | run 17, acc5792 |
-| SLVT share | at most 32% of cells | 8.90% | `make check_vt`, run 17 |
-| register fanout | at most 24 sinks | 18 | `make check_fanout`, run 17 |
-| register clones | listed with fanout and slack | none cloned by the flow from placement to the final layout; the RTL copies in `runs/r15_register_clones.rst`, with run 17's figures after | `scripts/register_clones.py`, run 17 |
-| scan chains, four-state reset | each chain shifts; no unknown control output | 16 chains, 10,154 flops; pass | own checks, run 17 |
+| throughput, 512-symbol bursts | at most 4.1 cycles per step | 4.0156 | run 19, 1bdd128 |
+| testbench against the model | bit for bit | bench check 16 of 16 items pass, gate-level simulation 24 of 24 | run 19, 1bdd128 |
+| mutants, coverage | the specification's bars | pass | run 19, 1bdd128 |
+| setup at SS, func, routed | not negative | +0.09 ps (TT +161.7, FF +234.6; shift +663.0) | run 19, 1bdd128 |
+| hold | not negative | +2.5 ps at FF (SS +5.9, TT +7.0); run 17: +1.0 ps at FF | run 19, 1bdd128 |
+| electrical | Liberty and SDC limits | slew: 66 pins over at SS, worst 350.7 ps (320 allowed), 44 at TT, 100 at FF (380.6 ps), on three select nets, pending; capacitance and fanout pass; run 17: no pin over | run 19, 1bdd128 |
+| clock slew | 60 ps at the register clock pins at TT | 45.4 ps, no pin over; runs 16 to 18: 72.0 ps on 9 pins | run 19, 1bdd128 |
+| port skew | 5% of the period for `clk` | 41.7 ps at SS (47.05 allowed); run 17: 33.4 ps | run 19, 1bdd128 |
+| clock latency, skew at SS | reported | 453.1 ps, 127.5 ps | run 19, 1bdd128 |
+| static IR drop | at most 3% per rail | VDD 1.15%, VSS 1.10% | run 19, 1bdd128 |
+| DRC, LVS, routing, supply grid | no violation | pass, 0 markers | run 19, 1bdd128 |
+| die area | at most 36,550 um2 | 36,549 um2 (225.99 x 161.73 um) | run 19, 1bdd128 |
+| power | from the workload | 85.21 mW (clock 7.88, memories 42.96, leakage 1.22); run 17: 85.68 mW, clock 8.46 | run 19, 1bdd128 |
+| stage slack (R8) | pipeline stages within 120 ps, each meeting setup | spread 72.8 ps, from `bmu_stage4` (+0.1 ps) to `bmu_stage1` (+72.9 ps); every stage meets setup | `scripts/stage_slack.py`, run 19 |
+| clock tree pins | every pin within 60 ps at every corner | fails: 3 pins over at SS, worst 67.3 ps (wire buffer inputs); registers 51.7 ps, memories 28.5 ps at SS (run 17: 29 pins, registers 79.0 ps) | `scripts/clock_report.py`, run 19 |
+| cells | about 48,000 | 100,035 placed and routed, cell area 13,293 um2 plus 8,086 um2 of memories, 59.5% | run 19, 1bdd128 |
+| SLVT share | at most 32% of cells | 9.32% | `make check_vt`, run 19 |
+| register fanout | at most 24 sinks | 18 | `make check_fanout`, run 19 |
+| register clones | listed with fanout and slack | none cloned by the flow from placement to the final layout; the RTL copies in `runs/r15_register_clones.rst`, with run 17's figures after | `scripts/register_clones.py`, run 19 |
+| scan chains, four-state reset | each chain shifts; no unknown control output | 16 chains, 10,154 flops; pass | own checks, run 19 |
 | `make test` | passes in CI | 16.5 min at 8 threads, clean clone of 8bf4025 with an empty home, another run sharing the machine | 8bf4025 |
 
 ## Tools
