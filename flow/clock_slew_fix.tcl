@@ -81,8 +81,33 @@ proc ::csf::centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# 1. Leaf buffers far from their registers go to the registers' centre.
-proc ::csf::move_leaf_buffers {} {
+# Moves an instance to the centre of the given pins when it stands further than limit
+# (dbu, Manhattan) from it; returns the distance it was moved, or 0.
+proc ::csf::move_to_centre {inst iterms limit} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    incr sx $x
+    incr sy $y
+  }
+  set cx [expr {$sx / [llength $iterms]}]
+  set cy [expr {$sy / [llength $iterms]}]
+  lassign [::csf::centre $inst] bx by
+  set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
+  if {$distance <= $limit} {
+    return 0
+  }
+  set box [$inst getBBox]
+  $inst setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
+  $inst setPlacementStatus PLACED
+  return $distance
+}
+
+# Moves the buffer driving each clock net to the centre of the loads that select gives
+# for the net, where it stands further than the move limit from them; returns the
+# count moved.
+proc ::csf::move_drivers {select noun {prefix ""}} {
   variable move_um
   set limit [ord::microns_to_dbu $move_um]
   set moved 0
@@ -91,85 +116,51 @@ proc ::csf::move_leaf_buffers {} {
     if {$driver eq "NULL" || ![::csf::is_buffer [$driver getInst]]} {
       continue
     }
-    set loads [::csf::register_loads $net]
+    set loads [$select $net]
     if {![llength $loads]} {
       continue
     }
-    set sx 0
-    set sy 0
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] ok x y
-      incr sx $x
-      incr sy $y
-    }
-    set cx [expr {$sx / [llength $loads]}]
-    set cy [expr {$sy / [llength $loads]}]
     set inst [$driver getInst]
-    lassign [::csf::centre $inst] bx by
-    set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
-    if {$distance <= $limit} {
+    set distance [::csf::move_to_centre $inst $loads $limit]
+    if {!$distance} {
       continue
     }
-    set box [$inst getBBox]
-    $inst setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
-    $inst setPlacementStatus PLACED
     incr moved
-    puts [format "clock_slew_fix: moved %s (%s, %d registers) %.1f um to the centre of its registers" \
-      [$inst getName] [$net getName] [llength $loads] [expr {[ord::dbu_to_microns $distance]}]]
+    puts [format "clock_slew_fix: %smoved %s (%s, %d %s) %.1f um to the centre of its %s" $prefix \
+      [$inst getName] [$net getName] [llength $loads] $noun [expr {[ord::dbu_to_microns $distance]}] $noun]
   }
   return $moved
 }
 
+# 1. Leaf buffers far from their registers go to the registers' centre.
+proc ::csf::move_leaf_buffers {} {
+  return [::csf::move_drivers ::csf::register_loads registers]
+}
+
+# every load of a net but dummy loads (an output left open)
+proc ::csf::live_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+      continue
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
 # 1b. With CLOCK_TREE_MOVES=1, in place of 1: tree buffers far from what they drive go
-#    to the centre of their loads' pins, the leaves first and then, pass by pass, the levels above them, so that a branch
-#    that the builder left across a memory crosses it once, above its leaves. Dummy
-#    loads (an output left open) do not count.
+#    to the centre of their loads' pins, the leaves first and then, pass by pass, the
+#    levels above them, so that a branch that the builder left across a memory
+#    crosses it once, above its leaves. Dummy loads do not count.
 proc ::csf::move_tree_buffers {{passes 8}} {
-  variable move_um
-  set limit [ord::microns_to_dbu $move_um]
   set moved 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set moved_now 0
-    foreach net [::csf::clock_nets] {
-      set driver [::csf::driver $net]
-      if {$driver eq "NULL" || ![::csf::is_buffer [$driver getInst]]} {
-        continue
-      }
-      set sx 0
-      set sy 0
-      set count 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set load [$iterm getInst]
-        set output [$load findITerm Y]
-        if {$output ne "NULL" && [$output getNet] eq "NULL"} {
-          continue
-        }
-        lassign [$iterm getAvgXY] ok x y
-        incr sx $x
-        incr sy $y
-        incr count
-      }
-      if {!$count} {
-        continue
-      }
-      set cx [expr {$sx / $count}]
-      set cy [expr {$sy / $count}]
-      set inst [$driver getInst]
-      lassign [::csf::centre $inst] bx by
-      set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
-      if {$distance <= $limit} {
-        continue
-      }
-      set box [$inst getBBox]
-      $inst setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
-      $inst setPlacementStatus PLACED
-      incr moved_now
-      puts [format "clock_slew_fix: pass %d moved %s (%s, %d loads) %.1f um to the centre of its loads" \
-        $pass [$inst getName] [$net getName] $count [expr {[ord::dbu_to_microns $distance]}]]
-    }
+    set moved_now [::csf::move_drivers ::csf::live_loads loads "pass $pass "]
     incr moved $moved_now
     if {!$moved_now} {
       break

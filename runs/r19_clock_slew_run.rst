@@ -229,3 +229,18 @@ Both are off by default in ``flow/config.mk`` and were not part of run 19.
   leaves would then move), and the level-3 buffers that feed moved leaves
   should follow them, or the three far registers should get a gate of
   their own.
+
+Hand-off
+--------
+
+``make handoff`` ran inside run 19's ``make signoff``, the first whole run
+with every read-back, and each passed: the pins (225 signal pins, no
+fault), the LEF in a small top (225 of 225 pins routed, no violation),
+each SDC alone (func setup +0.09 ps, shift setup +662.98 ps), the SS
+model against flat timing (0 of 94 figures over 5 ps, largest 0.01 ps),
+the LVS netlist (227,287 cells of 158 masters, as in the final
+database), the GDS (225.990 x 161.730 um, 184 cells, shapes on M1 to
+M9) and each corner's model alone (225 ports, 307 arc sets at SS, TT and
+FF). The integration notes take their tables and the figures in their
+text from this run (``scripts/integration_tables.py``, run on run 19's
+folder and ``make`` log).
