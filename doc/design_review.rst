@@ -325,8 +325,10 @@ Findings from the sign-off runs
      - moderate
      - Open. A larger driver or LVT loads leave 370 ps at FF on the
        routed wires (run 19's record), so the nets must be split before
-       routing: a fanout limit in the flow's constraints, or a load split
-       of high-fanout nets in the repair at global route.
+       routing. A fanout limit of 32 in the flow's reading of the
+       constraints split every such net at placement, but on its own
+       layout the global route read worse clock slew and setup than run
+       19's (trial in run 19's record), and it was not taken further.
      - sign-off's electrical check (run 19: pending)
 
 Adopted as found sound

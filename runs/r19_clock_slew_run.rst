@@ -230,6 +230,51 @@ Both are off by default in ``flow/config.mk`` and were not part of run 19.
   should follow them, or the three far registers should get a gate of
   their own.
 
+Trial for both misses, judged at global route
+---------------------------------------------
+
+Flow files of this commit with two changes, in a folder of its own from
+run 19's synthesis (``NUM_CORES=12``) to the global route; neither change
+is in the repository:
+
+- a fanout limit of 32 for the flow's repairs (``set_max_fanout`` in the
+  flow's reading of ``constraints/func.sdc`` only), which left no signal
+  net over 32 loads after placement (run 19: 445, up to 127) for 373 more
+  instances;
+- the leaf move passing over the tree builder's dummy loads, which moved
+  14 of the LLR gate's leaves (run 19: 8).
+
+Against run 19's global route, both read with global-route parasitics at
+SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial
+     - Run 19
+   * - clock pins over 48 ps, worst
+     - 39, 121.1 ps at ``wire15939/A`` (a BUFx4f wire buffer driving 55 um)
+     - 30, 71.9 ps at ``wire14034/A``
+   * - signal pins over 256 ps (320 less 20%), worst
+     - 49, 348.4 ps at ``_114507_/B`` (a net of 11 loads over 39 um)
+     - 62, 296.9 ps
+   * - setup, TNS (flow's constraints)
+     - -60.2 ps, -4.43 ns; the repair's last step -32.0 ps on 37
+       endpoints, the LLR first stage's registers among them
+     - -41.6 ps, -1.08 ns; -41.6 ps on 6 endpoints
+   * - hold buffers of the global route's repair
+     - 463
+     - 241
+
+The fanout limit removed the wide select nets, but the trial is worse at
+global route on clock slew and setup, so it was not taken into a whole
+run. The worst clock pins are again inputs of buffers that
+``repair_clock_nets`` put on long wires, driven by weak cells (one of
+them behind the register tree's delay buffer ``delaybuf_24_clk``); the
+stock global-route stage repairs slew before its timing repair and not
+after it.
+
 Hand-off
 --------
 
