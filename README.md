@@ -23,7 +23,7 @@ Figures are sign-off's on run 19 (clean clone of 886dea6, moved to commit 1bdd12
 | mutants, coverage | the specification's bars | pass | run 19, 1bdd128 |
 | setup at SS, func, routed | not negative | +0.09 ps (TT +161.7, FF +234.6; shift +663.0) | run 19, 1bdd128 |
 | hold | not negative | +2.5 ps at FF (SS +5.9, TT +7.0); run 17: +1.0 ps at FF | run 19, 1bdd128 |
-| electrical | Liberty and SDC limits | slew: 66 pins over at SS, worst 350.7 ps (320 allowed), 44 at TT, 100 at FF (380.6 ps), on three select nets, pending; capacitance and fanout pass; run 17: no pin over | run 19, 1bdd128 |
+| electrical | Liberty and SDC limits | slew: 66 pins over at SS, worst 350.7 ps (320 allowed), 44 at TT, 100 at FF (380.6 ps), on three select nets, pending; capacitance and port buffers pass; run 17: no pin over | run 19, 1bdd128 |
 | clock slew | 60 ps at the register clock pins at TT | 45.4 ps, no pin over; runs 16 to 18: 72.0 ps on 9 pins | run 19, 1bdd128 |
 | port skew | 5% of the period for `clk` | 41.7 ps at SS (47.05 allowed); run 17: 33.4 ps | run 19, 1bdd128 |
 | clock latency, skew at SS | reported | 453.1 ps, 127.5 ps | run 19, 1bdd128 |
