@@ -38,7 +38,7 @@ Figures are sign-off's on run 19 (clean clone of 886dea6, moved to commit 1bdd12
 | register fanout | at most 24 sinks | 18 | `make check_fanout`, run 19 |
 | register clones | listed with fanout and slack | none cloned by the flow from placement to the final layout; the RTL copies in `runs/r15_register_clones.rst`, with run 17's figures after | `scripts/register_clones.py`, run 19 |
 | scan chains, four-state reset | each chain shifts; no unknown control output | 16 chains, 10,154 flops; pass | own checks, run 19 |
-| `make test` | passes in CI | 15.9 min at 8 threads, clean clone of d34ec47 with an empty home, another run sharing the machine | d34ec47 |
+| `make test` | passes in CI | 14.6 min at 8 threads, clean clone of ae9ad93 with an empty home | ae9ad93 |
 
 ## Tools
 
