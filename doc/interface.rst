@@ -141,7 +141,10 @@ Ports
      - north
      - chain outputs, 0 while ``scan_en`` is low
 
-``test_mode`` and ``scan_en`` are held at 0 in functional operation.
+The two clocks are asynchronous. Either may run at its functional period
+in the table or slower, in any relation to the other, and the cycle counts
+in this manual are those at the functional periods. ``test_mode`` and
+``scan_en`` are held at 0 in functional operation.
 
 Sample stream
 -------------
@@ -176,8 +179,10 @@ high. A burst is the beats up to and including the one with
 ``s_axis_tuser`` of the other beats is ignored. ``s_axis_tready`` is a
 register. It is high while a sample buffer is free or the one-beat holding
 register is empty, so up to one beat of the next burst is accepted before
-a buffer frees. The source may hold ``s_axis_tvalid`` high for ever; bursts
-then arrive back to back.
+a buffer frees. When it is low for want of a buffer, it rises within
+three cycles after the last LLR beat of the oldest burst has entered the
+output queue, and at most two cycles after that beat is taken. The source
+may hold ``s_axis_tvalid`` high for ever; bursts then arrive back to back.
 
 LLR stream
 ----------
@@ -203,8 +208,13 @@ of ``clk`` where ``m_axis_tvalid`` and ``m_axis_tready`` are both high.
 
 Each LLR is 8-bit two's complement between -127 and 127, positive where
 bit value 0 is the more likely. The beats of a burst leave from symbol N-1
-down to symbol 0, and ``m_axis_tlast`` marks symbol 0. ``m_axis_tuser``
-carries the burst's pair and length error bit on every beat of the burst.
+down to symbol 0, and ``m_axis_tlast`` marks symbol 0. With
+``m_axis_tready`` high, the beats of a burst leave exactly 32 / S cycles
+apart, where S is the sizing parameter ``STATES_PER_CYCLE`` of the
+specification (8 in this macro). A burst of N symbols that finds the
+block idle gives its first LLR beat within N x 32 / S + 70 cycles after
+its last sample beat is accepted. ``m_axis_tuser`` carries the burst's
+pair and length error bit on every beat of the burst.
 
 AHB-Lite registers
 ------------------
@@ -230,8 +240,10 @@ data-phase registers behind ``hreadyout``, ``hresp`` and ``hrdata``.
    * - 0x004
      - ``STATUS``
      - read
-     - 0
-     - bit 0 ``COMPUTE_READY``: the compute domain is out of reset
+     - 0 while ``rst_n`` is low
+     - bit 0 ``COMPUTE_READY``: the compute domain is out of reset. The bit
+       follows each edge of ``rst_n`` within four cycles of ``clk`` and
+       three of ``hclk``. ``hresetn`` does not clear it
    * - 0x008
      - ``TAP_ADDR``
      - read, write
@@ -250,10 +262,11 @@ data-phase registers behind ``hreadyout``, ``hresp`` and ``hrdata``.
      - 0
      - write: writes ``{hwdata, TAP_LO staging}`` to the tap word at
        ``TAP_ADDR``. Read: the bits 63:32 latched by the last ``TAP_LO``
-       read
+       read that ended with OKAY
 
-Other offsets read 0 and ignore writes, with an OKAY response. Register
-bits that the table does not name read 0.
+Writes to ``ID``, ``STATUS`` and other offsets are ignored, with an OKAY
+response. Other offsets read 0. Register bits that the table does not name
+read 0.
 
 Tap word
 ~~~~~~~~
@@ -284,11 +297,13 @@ Tap accesses
 A ``TAP_LO`` read and a ``TAP_HI`` write are tap accesses. The fabric
 side holds the address, data and direction in registers, raises a request,
 and inserts wait states (``hreadyout`` low) until the compute side has
-performed the access and acknowledged it. An access takes 8 to 9 wait
-states of ``hclk``. The request is raised three edges after the address and
-data are captured, later than the fabric reset synchronizer can take to
-act, so that a write issued by a master that is already in reset is never
-performed with the data of a bus in reset. Accesses are performed in bus
+performed the access and acknowledged it. At the functional periods an
+access takes 8 to 9 wait states of ``hclk``, or 9 to 10 when its address
+phase is in the data phase of another tap access. The request is raised
+three edges after the address and data are captured, later than the
+fabric reset synchronizer can take to act, so that a write issued by a
+master that is already in reset is never performed with the data of a bus
+in reset. Accesses are performed in bus
 order, and a tap access that follows another waits until the earlier one
 has completed on both sides.
 
@@ -313,7 +328,7 @@ Where requests meet
    * - a ``TAP_LO`` write between two ``TAP_HI`` writes
      - only the staging register changes; the tap memory is written by
        ``TAP_HI`` alone
-   * - a read of a register in the data phase of a write to it (zero-wait
+   * - a read of ``TAP_ADDR`` in the data phase of a write to it (zero-wait
        back-to-back transfers)
      - the read returns the value just written
    * - a ``TAP_LO`` read directly after a ``TAP_HI`` write to the same pair
@@ -323,8 +338,8 @@ Where requests meet
    * - a tap access while the compute domain is in reset
      - ERROR, not performed
    * - a transfer in the first cycle after ``hresetn`` rises
-     - captured, held with wait states while the fabric reset release
-       completes, then performed
+     - captured, held with up to three wait states while the fabric reset
+       release completes, then performed (a tap access adds its own)
    * - a compute reset during a tap access
      - the access is performed once or not at all, with its own address and
        data. It ends with OKAY if the acknowledge arrived first, else with

@@ -489,8 +489,9 @@ Clocks, resets and modes
      - 2.5 ns functional, 5 ns shift
      - AHB-Lite registers
 
-The two clocks are asynchronous. Each reset is asserted asynchronously
-and released through a synchronizer of its own domain. In the compute
+The two clocks are asynchronous. The interface manual (section Ports)
+gives the periods at which each may run. Each reset is asserted
+asynchronously and released through a synchronizer of its own domain. In the compute
 domain the released reset, ``reset_async``, gates ``s_axis_tready`` and
 ``m_axis_tvalid`` at once. No AHB-Lite output is gated this way, because a
 transfer taken in the first cycle after ``hresetn`` rises must see
