@@ -195,7 +195,7 @@ own_checks: check_reset check_floorplan
 	$(MAKE) check_fanout CHECK_DB=$(RESULTS)/3_5_place_dp.odb || status=1; \
 	$(MAKE) check_vt CHECK_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) check_scan CHECK_DB=$(FINAL_DB) || status=1; \
-	$(PYTHON) scripts/register_clones.py --before $(RESULTS)/3_4_place_resized.odb --odb $(FINAL_DB) \
+	$(PYTHON) scripts/register_clones.py --before $(RESULTS)/3_3_place_gp_unclone.odb --odb $(FINAL_DB) \
 		--spef $(FINAL_SPEF) --work $(CHECKS)/register_clones || status=1; \
 	$(PYTHON) scripts/clock_report.py --odb $(FINAL_DB) --spef $(FINAL_SPEF) --work $(CHECKS)/clock_report || status=1; \
 	$(PYTHON) scripts/stage_slack.py --odb $(FINAL_DB) --spef $(FINAL_SPEF) --work $(CHECKS)/stage_slack || status=1; \

@@ -28,12 +28,13 @@ if {[info exists ::env(SCAN_FREE)] && $::env(SCAN_FREE)} {
   # drove 58.9 fF over 284 um at 792 ps of slew (run 12).
   #
   # The flow leaves scan_en free, because a held scan_en switches off the scan-input
-  # hold checks that the flow must repair. It settles between test patterns, so it
-  # gets the whole period of either clock here, counted from the mean clock arrival as
-  # for every other port. Counted from the clock's source it missed hold by 320 ps at
-  # every scan enable pin once the tree was built.
-  set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival hclk] 0 -add_delay [get_ports scan_en]
+  # hold checks that the flow must repair. It settles between test patterns and is
+  # timed from hclk alone, counted from the mean clock arrival as for every other
+  # port, so that the compute domain's enable pins take the 941 ps bound of a
+  # crossing. Timed from clk as well, the path through the scan output gating to
+  # scan_out[15] became a crossing into hclk under that bound, the flow's worst
+  # endpoint in every run, though sign-off holds scan_en in both modes.
+  set_input_delay {*}[at_mean_arrival hclk] 0 [get_ports scan_en]
 } else {
   # held low in functional operation
   set_case_analysis 0 [get_ports test_mode]

@@ -70,6 +70,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+# registers of the BMU, ACS and LLR over 24 sinks are copied by location before the scan
+# stitch (flow/register_clone.tcl; REGISTER_CLONE=0 turns it off)
+export REGISTER_CLONE ?= 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 
 # clock tree and routing

@@ -322,3 +322,28 @@ proc ::eco_net_driver {net} {
   }
   return NULL
 }
+
+# endpoint name -> setup slack in ps, for every endpoint under 0 ps
+proc ::eco_setup_failures {} {
+  set failures [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set name [get_full_name [get_property $end endpoint]]
+    set slack [expr {[get_property $end slack] * 1e12}]
+    if {![dict exists $failures $name] || $slack < [dict get $failures $name]} {
+      dict set failures $name $slack
+    }
+  }
+  return $failures
+}
+
+# A trial keeps setup when no endpoint falls under 0 ps that was not under before, and
+# none of those under falls further. The worst slack alone hides a loss behind a worse
+# endpoint elsewhere, such as the scan output path that led run 22's plan.
+proc ::eco_setup_kept {before} {
+  dict for {name slack} [::eco_setup_failures] {
+    if {![dict exists $before $name] || $slack < [dict get $before $name] - 0.01} {
+      return 0
+    }
+  }
+  return 1
+}

@@ -78,6 +78,8 @@ proc pin_slew {pin} {
   return [get_property $pin slew_max]
 }
 
+# Setup is kept by a trial when no endpoint falls under 0 ps, and none under 0 ps falls
+# further (::eco_setup_kept).
 set plan {}
 set before_setup [worst max]
 set before_hold [worst min]
@@ -117,11 +119,11 @@ dict for {net_name pin_name} $over {
     puts "eco_fix: driver [get_full_name $cell] of $net_name ($from) has no faster twin, left"
     continue
   }
-  set setup [worst max]
+  set failures [::eco_setup_failures]
   set hold [worst min]
   replace_cell $cell $to
   set slew [pin_slew [get_pins $pin_name]]
-  if {$slew <= $slew_limit && [worst max] >= min($setup, 0) && [worst min] >= min($hold, 0)} {
+  if {$slew <= $slew_limit && [::eco_setup_kept $failures] && [worst min] >= min($hold, 0)} {
     lappend plan [list swap [get_full_name $cell] $from $to "slew [format %.1f $slew] ps at $pin_name"]
     puts [format "eco_fix: %s %s -> %s, slew %.1f ps at %s" [get_full_name $cell] $from $to $slew $pin_name]
   } else {
@@ -135,7 +137,7 @@ fix_report "after the slew swaps"
 # 2. Hold. On the worst path to each endpoint under the margin, each cell of the data
 #    path is tried at its slower twin (SLVT to LVT, or a buffer to the hold buffer of
 #    its outline). The trial that brings the endpoint to the margin with the least
-#    delay is kept, if setup stays met and no other endpoint falls under the margin.
+#    delay is kept, if setup is kept and no other endpoint falls under the margin.
 # Path ends die with the first swap, so the endpoints and their data path cells are
 # read first.
 set ends {}
@@ -164,7 +166,7 @@ foreach entry $ends {
   }
   set cells [lmap name $cell_names {get_cells $name}]
   set best ""
-  set setup [worst max]
+  set failures [::eco_setup_failures]
   foreach cell $cells {
     set from [get_property $cell ref_name]
     set candidates [concat [list [vt_twin $from L]] [hold_twins $from]]
@@ -184,10 +186,10 @@ foreach entry $ends {
       replace_cell $cell $to
       set trial [get_property [get_pins $endpoint] slack_min]
       set trial_hold [worst min]
-      set trial_setup [worst max]
+      set kept [::eco_setup_kept $failures]
       replace_cell $cell $from
-      # setup stays met, the endpoint gains, and no endpoint falls below the worst
-      if {$trial_setup < min($setup, 0) || $trial <= $slack || $trial_hold < $worst_hold} {
+      # setup kept, the endpoint gains, and no endpoint falls below the worst
+      if {!$kept || $trial <= $slack || $trial_hold < $worst_hold} {
         continue
       }
       set meets [expr {$trial >= $hold_margin}]
@@ -280,8 +282,8 @@ dict for {net_name pins} $leaves {
 # 4. Clock slew at every pin of the tree, buffer inputs too, as the own clock report
 #    reads it. The buffer or inverter driving each clock net with an input pin over the
 #    limit is tried at its SLVT twin, which keeps its wires; the swap stays if it lowers
-#    the net's worst pin by more than 0.5 ps with setup no worse than before or met, and
-#    hold no worse than before or the margin. On run 19's routed database two wire
+#    the net's worst pin by more than 0.5 ps with setup kept, and hold no worse than
+#    before or the margin. On run 19's routed database two wire
 #    buffer inputs at 61.3 and 61.2 ps at SS hung on BUFx24 tree buffers in LVT; the
 #    twin of the first read 57.7 ps on sign-off's SS extraction, and 60.2 ps on this
 #    stage's extraction, which reads these pins higher.
@@ -322,7 +324,7 @@ dict for {net_name worst_pin} $tree_over {
       [get_full_name $cell] $from $slew $pin_name]
     continue
   }
-  set setup [worst max]
+  set failures [::eco_setup_failures]
   set hold [worst min]
   replace_cell $cell $to
   set trial [pin_slew [get_pins $pin_name]]
@@ -331,7 +333,7 @@ dict for {net_name worst_pin} $tree_over {
       set trial [expr {max($trial, [pin_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]])}]
     }
   }
-  if {$trial < $slew - 0.5 && [worst max] >= min($setup, 0)
+  if {$trial < $slew - 0.5 && [::eco_setup_kept $failures]
       && [worst min] >= min($hold, $hold_margin)} {
     lappend plan [list swap [get_full_name $cell] $from $to \
       [format "clock slew %.1f to %.1f ps on %s" $slew $trial $net_name]]
@@ -353,7 +355,7 @@ fix_report "after the clock swaps"
 #    clock path are tried at their LVT twin (later capture) and those of its launch
 #    clock path at their SLVT twin (earlier launch), nearest the registers first,
 #    buffers on both paths left out. A swap stays where the endpoint gains more than
-#    0.2 ps, the worst setup slack does not fall, the total negative setup slack
+#    0.2 ps, setup is kept at every other endpoint, the total negative setup slack
 #    shrinks, and the worst hold slack stays at least the lower of its value before
 #    and the margin. Without the total, run 21's plan took a register tree buffer that
 #    brought the LLR endpoint from -10.0 to -4.9 ps and BMU endpoints to -9.2 ps.
@@ -441,12 +443,14 @@ foreach entry $skew_ends {
     if {$slack >= 0} {
       break
     }
-    set setup [worst max]
+    set failures [::eco_setup_failures]
+    dict unset failures $endpoint
     set hold [worst min]
     set tns [ps [sta::total_negative_slack_cmd max]]
     replace_cell $cell $to
     set trial [get_property [get_pins $endpoint] slack_max]
-    if {$trial > $slack + 0.2 && [worst max] >= $setup && [ps [sta::total_negative_slack_cmd max]] > $tns
+    dict set failures $endpoint [expr {min($trial, 0)}]
+    if {$trial > $slack + 0.2 && [::eco_setup_kept $failures] && [ps [sta::total_negative_slack_cmd max]] > $tns
         && [worst min] >= min($hold, $hold_margin)} {
       lappend plan [list swap $name $from $to [format "setup %.2f to %.2f ps at %s by the %s clock" \
         $slack $trial $endpoint [expr {$vt eq "L" ? "capture" : "launch"}]]]

@@ -1,3 +1,7 @@
+# the register clone record compares against this database
+write_db $::env(RESULTS_DIR)/3_3_place_gp_unclone.odb
+source [file join [file dirname [info script]] register_clone.tcl]
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # every endpoint constrained once the chains are stitched

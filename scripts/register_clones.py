@@ -62,8 +62,8 @@ def fanout_text(direct, leaves):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--before", type=pathlib.Path, default=RESULTS / "3_4_place_resized.odb",
-                        help="database before timing repair (.odb or .def)")
+    parser.add_argument("--before", type=pathlib.Path, default=RESULTS / "3_3_place_gp_unclone.odb",
+                        help="database before cloning (.odb or .def)")
     parser.add_argument("--odb", type=pathlib.Path, default=RESULTS / "3_5_place_dp.odb",
                         help="later database (.odb or .def)")
     parser.add_argument("--spef", type=pathlib.Path, help="extracted parasitics of the later database")
@@ -157,11 +157,11 @@ def main():
         print(f"FAIL register clones: new sequential instances without an original: {len(unmatched)}, "
               f"first {unmatched[0]}")
         return 2
-    over = [row for row in registers if max(row["fanout_after"], row["clone_fanout"]) > arguments.limit]
+    over = [row for row in registers if max(row["leaves_after"], row["clone_leaves"]) > arguments.limit]
     if over:
-        row = max(over, key=lambda row: max(row["fanout_after"], row["clone_fanout"]))
+        row = max(over, key=lambda row: max(row["leaves_after"], row["clone_leaves"]))
         print(f"FAIL register clones: cloned registers that still drive more than {arguments.limit} sinks: {len(over)}, "
-              f"worst {max(row['fanout_after'], row['clone_fanout'])} ({row['original']})")
+              f"worst {max(row['leaves_after'], row['clone_leaves'])} ({row['original']})")
         return 1
     if not registers:
         print(f"PASS register clones: no register cloned; clock gates cloned: {len(gates)}")

@@ -10,7 +10,8 @@ LIMIT = 24
 UNITS = ("u_bmu", "u_acs", "u_llr")
 REGISTER = re.compile(r"^S?DFF|^SDF")
 REGISTER_OUTPUTS = ("Q", "QN")
-BUFFER = re.compile(r"^(BUF|HB)")
+CLONE = re.compile(r"^clone_\d+_")
+PASSING = re.compile(r"^(BUF|HB|INV|CKINV)")
 SHOWN = 10
 
 
@@ -37,17 +38,17 @@ def plain(name):
     return name.replace("\\", "")
 
 
-# sinks reached through buffers that the flow inserted
-def leaf_sinks(net, driver, masters, nets, pin_net, visited):
+# A buffer or inverter only passes the value on, so its loads count as the register's.
+def sinks(net, driver, masters, nets, pin_net, visited):
     count = 0
     for component, pin in nets[net]:
         if (component, pin) == driver:
             continue
-        if component != "PIN" and BUFFER.match(masters.get(component, "")) and pin == "A":
+        if component != "PIN" and PASSING.match(masters.get(component, "")) and pin == "A":
             output = pin_net.get((component, "Y"))
             if output and output not in visited:
                 visited.add(output)
-                count += leaf_sinks(output, (component, "Y"), masters, nets, pin_net, visited)
+                count += sinks(output, (component, "Y"), masters, nets, pin_net, visited)
                 continue
         count += 1
     return count
@@ -69,11 +70,10 @@ def main():
         return 1
 
     unit_pattern = re.compile(rf"^({'|'.join(UNITS)})[./]")
-    own = []
-    through = []
+    counts = []
     registers = 0
     for component, master in masters.items():
-        if not REGISTER.match(master) or not unit_pattern.match(plain(component)):
+        if not REGISTER.match(master) or not unit_pattern.match(CLONE.sub("", plain(component))):
             continue
         registers += 1
         for pin in REGISTER_OUTPUTS:
@@ -81,27 +81,24 @@ def main():
             if net is None:
                 continue
             driver = (component, pin)
-            own.append((sum(1 for entry in nets[net] if entry != driver), plain(component), pin))
-            through.append((leaf_sinks(net, driver, masters, nets, pin_net, {net}), plain(component), pin))
+            pins = sum(1 for entry in nets[net] if entry != driver)
+            counts.append((sinks(net, driver, masters, nets, pin_net, {net}), pins, plain(component), pin))
     if not registers:
         print(f"FAIL register fanout: no register of {', '.join(UNITS)} in {arguments.design}")
         return 1
 
-    own.sort(key=lambda entry: (-entry[0], entry[1]))
-    through.sort(key=lambda entry: (-entry[0], entry[1]))
-    over = [entry for entry in own if entry[0] > arguments.limit]
-    for sinks, name, pin in over or own[:SHOWN]:
-        print(f"{sinks:5d} sinks  {name} {pin}")
-    for sinks, name, pin in through[:SHOWN]:
-        print(f"{sinks:5d} sinks through buffers  {name} {pin}")
+    counts.sort(key=lambda entry: (-entry[0], entry[2]))
+    over = [entry for entry in counts if entry[0] > arguments.limit]
+    for count, pins, name, pin in over or counts[:SHOWN]:
+        print(f"{count:5d} sinks  {name} {pin}  ({pins} on its own net)")
 
-    worst, name, _ = own[0]
+    worst, _, name, _ = counts[0]
     if over:
-        print(f"FAIL register fanout: {len(over)} of {registers} registers drive more than {arguments.limit} sinks, "
-              f"worst {worst} ({name}); through buffers {through[0][0]}")
+        print(f"FAIL register fanout: {len(over)} of {registers} registers drive more than {arguments.limit} sinks "
+              f"through buffers and inverters, worst {worst} ({name})")
         return 1
-    print(f"PASS register fanout: worst {worst} sinks ({name}) of {registers} registers, limit {arguments.limit}; "
-          f"through buffers {through[0][0]}")
+    print(f"PASS register fanout: worst {worst} sinks through buffers and inverters ({name}) of {registers} "
+          f"registers, limit {arguments.limit}")
     return 0
 
 
