@@ -323,13 +323,13 @@ proc ::eco_net_driver {net} {
   return NULL
 }
 
-# endpoint name -> setup slack in ps, for every endpoint under 0 ps
+# endpoint name -> setup slack, for every endpoint under 0 ps (the Liberty's unit, ps)
 proc ::eco_setup_failures {} {
   set failures [dict create]
   foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
     set name [get_full_name [get_property $end endpoint]]
-    set slack [expr {[get_property $end slack] * 1e12}]
-    if {![dict exists $failures $name] || $slack < [dict get $failures $name]} {
+    set slack [get_property $end slack]
+    if {$slack < 0 && (![dict exists $failures $name] || $slack < [dict get $failures $name])} {
       dict set failures $name $slack
     }
   }

@@ -57,7 +57,7 @@ def slack_text(value):
 
 
 def fanout_text(direct, leaves):
-    return str(direct) if direct == leaves else f"{direct} ({leaves})"
+    return str(leaves) if direct == leaves else f"{leaves} ({direct})"
 
 
 def main():
@@ -111,24 +111,33 @@ def main():
         "\t".join(slack_text(row[key]) if key.endswith("_ps") else str(row[key]) for key in COLUMNS) + "\n"
         for row in rows))
     listing = arguments.work / "register_clones.rst"
-    headings = ("Clone", "Original", "Fanout before", "Fanout after", "Clone fanout", "Slack before (ps)",
-                "Slack after (ps)", "Clone slack (ps)")
-    text = ["Fanout counts the pins on the output net. Where the sinks reached through buffers and inverters",
-            "differ, they follow in parentheses. Slack is the worst setup slack at the output in func at SS.", ""]
+    headings = ("Original", "Copies", "Sinks before", "Sinks after, most of a copy", "Slack before (ps)",
+                "Slack after, worst copy (ps)")
+    text = ["Sinks are counted through buffers and inverters, with the pins on the output net in parentheses",
+            "where they differ. Copies count the original. Slack is the worst setup slack at the output in",
+            "func at SS.", ""]
     for kind, title in (("register", "Cloned registers"), ("gate", "Cloned clock gates")):
         chosen = [row for row in rows if row["kind"] == kind]
         text += [title, "-" * len(title), ""]
         if not chosen:
             text += [f"No {'register' if kind == 'register' else 'clock gate'} was cloned.", ""]
             continue
+        originals = {}
+        for row in chosen:
+            originals.setdefault(row["original"], []).append(row)
         text += [".. list-table::", "   :header-rows: 1", ""]
-        for cells in [headings] + [(f"``{row['clone']}``", f"``{row['original']}``",
-                                    fanout_text(row["fanout_before"], row["leaves_before"]),
-                                    fanout_text(row["fanout_after"], row["leaves_after"]),
-                                    fanout_text(row["clone_fanout"], row["clone_leaves"]),
-                                    slack_text(row["slack_before_ps"]), slack_text(row["slack_after_ps"]),
-                                    slack_text(row["clone_slack_ps"]))
-                                   for row in chosen]:
+        listed = [headings]
+        for original, group in sorted(originals.items()):
+            first = group[0]
+            worst = max(group, key=lambda row: row["clone_leaves"])
+            after = ((first["fanout_after"], first["leaves_after"]) if first["leaves_after"] >= worst["clone_leaves"]
+                     else (worst["clone_fanout"], worst["clone_leaves"]))
+            slacks = [value for value in [first["slack_after_ps"]] + [row["clone_slack_ps"] for row in group]
+                      if value is not None]
+            listed.append((f"``{original}``", str(len(group) + 1),
+                          fanout_text(first["fanout_before"], first["leaves_before"]), fanout_text(*after),
+                          slack_text(first["slack_before_ps"]), slack_text(min(slacks) if slacks else None)))
+        for cells in listed:
             text += [f"   * - {cells[0]}"] + [f"     - {cell}" for cell in cells[1:]]
         text.append("")
     listing.write_text("\n".join(text))
@@ -141,7 +150,7 @@ def main():
     for title, chosen in (("registers", registers), ("clock gates", gates)):
         if not chosen:
             continue
-        print(f"cloned {title}: clone, original, fanout before, after, clone's (through buffers); "
+        print(f"cloned {title}: clone, original, sinks before, after, clone's (pins on the net); "
               f"slack before, after, clone's (ps)")
         for row in chosen:
             print(f"  {row['clone']}  {row['original']}  {fanout_text(row['fanout_before'], row['leaves_before'])}, "

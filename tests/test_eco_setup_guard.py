@@ -17,6 +17,10 @@ def trials(tmp_path):
     found = {}
     for line in result.stdout.splitlines():
         words = line.split()
+        if words[:1] == ["before"]:
+            port = float(words[4])
+        if words[:1] == ["failures"]:
+            assert words[1] == "scan_out" and abs(float(words[2]) - port) < 0.01, line
         if words[:1] == ["result"]:
             found[words[1]] = {"worst": words[3], "guard": words[5], "register": float(words[7]),
                                "port": float(words[9])}

@@ -28,7 +28,8 @@ def test_clones_are_recorded(tmp_path):
         "gate", "clone_2_u_llr.u_stage1_gate.u_cell", "u_llr.u_stage1_gate.u_cell", "ICGx2_ASAP7_75t_L", "4", "2", "2"]
     for row in rows[:2]:
         assert all(float(value) > 0 for value in row[7:]), row
-    assert "``clone7``" in (tmp_path / "register_clones.rst").read_text()
+    listing = (tmp_path / "register_clones.rst").read_text()
+    assert "   * - ``u_bmu.metric_branch[0]$_SDFF_PP1_``\n     - 2\n     - 4\n     - 2\n" in listing
 
 
 def test_clone_over_limit_fails(tmp_path):

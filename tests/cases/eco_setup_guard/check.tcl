@@ -38,6 +38,7 @@ set port_slack [get_property [get_ports scan_out] slack_max]
 set_output_delay -clock clk [expr {$port_slack + 2 * $step}] [get_ports scan_out]
 puts [format "before register %.2f port %.2f worst %.2f" [slack_at sink/D] \
   [get_property [get_ports scan_out] slack_max] [ps [sta::worst_slack_cmd max]]]
+puts "failures [::eco_setup_failures]"
 
 proc trial {label cell to} {
   set failures [::eco_setup_failures]
