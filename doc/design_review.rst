@@ -3,7 +3,7 @@ Gooding-MUD design review
 
 The faults below were found in the plan by working concrete cases through
 it against the statement of work, R1 to R13 before design work and R14 to
-R17 in a second reading. R18 to R27 were found later, in the records of
+R17 in a second reading. R18 to R30 were found later, in the records of
 the sign-off runs. Each row gives a failing case, its severity, the
 fix now in the specification and the test or run that covers it. Runs are the plusargs runs of the top-level testbench
 (``tb/gooding_mud_tb.sv``) and the model tests (``tests/test_model.py``).
@@ -201,12 +201,13 @@ Findings from the sign-off runs
      - serious
      - The record lists the RTL copies, each with the fanout and slack of
        the original before (run 11g) and of each copy after, and compares
-       the databases around every repair that can clone: placement, clock
-       tree, global route and the ECO. The record is in
-       ``runs/r15_register_clones.rst``. The own check compares the
-       placement before its repair with the final layout, so that it sees
-       the clones of every later stage.
-     - the clone record of run 15, with slack from runs 11g and 15
+       the databases around every step that can clone: the copies after
+       global placement (R28), placement, clock tree, global route and the
+       ECO. The own check compares the global placement before the copies
+       with the final layout, so that it sees the clones of every later
+       stage.
+     - the clone record of every whole run (run 23:
+       ``runs/r23_register_clones.rst``)
    * - R20
      - Run 12's static drop is 2.57% on ``VSS`` (18.0 mV at
        ``clkbuf_leaf_25_clk``, at (63.3, 117.2) um) and 1.15% on ``VDD``
@@ -347,6 +348,59 @@ Findings from the sign-off runs
        on its scan inputs, or an earlier tap for the memory's clock, is
        the fix at the tree.
      - sign-off's slack check; ``scripts/stage_slack.py``
+   * - R28
+     - The register fanout check counted the pins on a register's own
+       net, so a buffer or inverter that synthesis or the repairs put
+       behind a register hid its sinks. On the synthesized netlist 58
+       registers of the BMU, ACS and LLR reached more than 24 sinks through
+       them, worst ``u_bmu.half_stage2_delay`` with 2,570 and
+       ``dir_stage2_delay`` with 2,305. Among them ``u_acs.llr_select[0]``
+       to ``[3]``, 128 AND-OR inputs each, caused the slew miss of R26.
+     - serious
+     - The check counts the sinks through buffers and inverters and fails
+       over 24 (``scripts/register_fanout.py``). After global placement
+       every unit register with 24 sinks or more is copied by location,
+       at most 20 sinks a copy, with an inverter where a group needs the
+       other polarity, and registers upstream in turn
+       (``flow/register_clone.tcl``), ahead of the scan stitch, which adds
+       one scan input to each. The clone record lists every copy.
+     - ``tests/test_register_fanout.py`` (a register behind one buffer or
+       inverter into 30 loads fails); the register fanout and register
+       clone checks of every whole run (run 23: 624 copies of 101
+       registers, worst 24 sinks after placement)
+   * - R29
+     - The flow's constraints timed ``scan_en`` from both clocks, so the
+       path from it through the scan output gating to ``scan_out[15]``
+       was a compute-to-fabric crossing under 941 ps and the flow's worst
+       setup endpoint in every run from run 15 (-41.6 ps at the global
+       route of runs 19 and 22). Sign-off holds ``scan_en`` in both modes,
+       and the ECO fix plan's setup guard allowed any swap that kept the
+       worst slack, so a swap could take a functional endpoint down to
+       that path's slack unseen.
+     - serious
+     - In the flow ``scan_en`` is timed from ``hclk`` alone
+       (``constraints/func.sdc``), and a trial in the fix plan keeps setup
+       only when no endpoint falls under 0 ps and none already under falls
+       further (``flow/eco_common.tcl``).
+     - ``tests/test_eco_setup_guard.py`` (a swap that takes a register
+       endpoint under 0 ps behind a worse port path is refused); run 23's
+       worst flow endpoint at the global route is a functional one
+       (-42.1 ps, ACS metric to ``candidate_stage1``)
+   * - R30
+     - The clock wire buffers that the hook after the tree puts on wires
+       over 40 um take the smallest cell that meets the estimate. In run 23
+       the BUFx3 ``wire14183`` drives 25 fF of clock wire on the branch of
+       the ACS metric gates, 134.5 ps of slew at the next buffer's input at
+       SS once routed. The metric registers are then clocked 85 ps after
+       the ``candidate_stage2`` registers that feed them through two gates,
+       and hold at FF misses by 8.68 ps at 8 of them.
+     - serious
+     - Open. A size floor for wire buffers that drive more than 20 um was
+       tried in run 21 (``CLOCK_WIRE_BUFFERS=1``) and moved the LLR first
+       stage's capture 12 ps earlier (R27). Hold buffers on the 8 metric
+       inputs, routed in the ECO, or a floor on this branch alone are the
+       candidates.
+     - sign-off's slack check, the own clock report
 
 Adopted as found sound
 ----------------------

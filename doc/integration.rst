@@ -10,10 +10,10 @@ power and test each instance. The function and the registers are in the
 specification and the interface manual.
 
 Figures measured on a layout name the run that made them. They come from
-run 19 (a clean clone of commit 886dea6, moved to 1bdd128 after
-placement), the latest whole ``make signoff``, which is not signed off.
-Every table of measured figures is renewed from the run that is handed
-over, by ``scripts/integration_tables.py``.
+run 23 (a clean clone of commit 9956ca4), the latest whole ``make
+signoff``, which is not signed off. Every table of measured figures is
+renewed from the run that is handed over, by
+``scripts/integration_tables.py``.
 
 Outline and orientation
 -----------------------
@@ -54,7 +54,7 @@ outline and 24 nm wide, one per track. West and east pins are on M4,
 south and north pins on M5. ``flow/pins.tcl`` spreads each edge's pins
 evenly over a span kept clear of the memories, so the positions are the
 same in every run. The coordinates below are pin centres along the edge,
-from run 19's final database.
+from run 23's final database.
 
 .. list-table::
    :header-rows: 1
@@ -190,14 +190,14 @@ IR drop
 
 The static IR-drop limit of 3% per rail covers the block and the top
 together, since their drops add. The block's own drop, from sign-off's
-``ir`` check of run 19 at TT (0.7 V) with the workload's 85.21 mW and the
+``ir`` check of run 23 at TT (0.7 V) with the workload's 87.70 mW and the
 memories at the specification's 3, 2 and 1 mW, leaves the top the rest.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's worst drop, run 19
+     - Block's worst drop, run 23
      - Where
      - Left for the top
    * - ``VDD``
@@ -205,9 +205,9 @@ memories at the specification's 3, 2 and 1 mW, leaves the top the rest.
      - tap memory, (8.9, 11.4) um
      - 12.98 mV, 1.85%
    * - ``VSS``
-     - 7.70 mV, 1.10%
-     - (108.3, 96.7) um
-     - 13.30 mV, 1.90%
+     - 7.30 mV, 1.04%
+     - tap memory, (8.9, 11.0) um
+     - 13.70 mV, 1.96%
 
 Run 12 read 2.57% (18.0 mV) on ``VSS``: the top ``VSS`` rail under the
 sample buffers had no via to M5 over 43 um, because the memory grid's
@@ -228,11 +228,11 @@ registers. For timing across the block boundary, the top therefore
 balances the clock at the block's pin so that this mean arrival lines up
 with the top's own registers. The table gives the insertion from the pin
 to the register clock pins, each register taken midway between its early
-and late arrival, from sign-off's timing check of run 19 with extracted
+and late arrival, from sign-off's timing check of run 23 with extracted
 parasitics. It is the same in ``func`` and ``shift``. The clock ports
 are taken as driven by BUFx2_ASAP7_75t_L, like every input.
 
-.. list-table:: Insertion at the registers, sign-off, run 19
+.. list-table:: Insertion at the registers, sign-off, run 23
    :header-rows: 1
 
    * - Clock
@@ -244,51 +244,51 @@ are taken as driven by BUFx2_ASAP7_75t_L, like every input.
      - Skew (ps)
    * - ``clk``
      - SS
-     - 9,961
-     - 453.1
-     - 396.7
-     - 524.2
-     - 127.5
+     - 10,585
+     - 430.5
+     - 377.2
+     - 518.6
+     - 141.4
    * - ``clk``
      - TT
-     - 9,961
-     - 346.4
-     - 305.2
-     - 398.6
-     - 93.4
+     - 10,585
+     - 329.6
+     - 289.7
+     - 392.8
+     - 103.1
    * - ``clk``
      - FF
-     - 9,961
-     - 286.2
-     - 253.4
-     - 328.4
-     - 75.0
+     - 10,585
+     - 272.6
+     - 240.2
+     - 323.3
+     - 83.0
    * - ``hclk``
      - SS
      - 200
-     - 184.3
-     - 168.6
-     - 199.2
-     - 30.6
+     - 182.7
+     - 170.5
+     - 193.6
+     - 23.0
    * - ``hclk``
      - TT
      - 200
-     - 140.0
-     - 127.9
-     - 151.0
-     - 23.1
+     - 138.1
+     - 128.5
+     - 147.3
+     - 18.8
    * - ``hclk``
      - FF
      - 200
-     - 115.0
+     - 112.9
      - 104.8
-     - 125.1
-     - 20.3
+     - 121.2
+     - 16.4
 
 The registers that drive or capture a port sit close to the mean, which
 is what the top sees at the boundary.
 
-.. list-table:: Port registers against the mean, sign-off, run 19, ``func``
+.. list-table:: Port registers against the mean, sign-off, run 23, ``func``
    :header-rows: 1
 
    * - Clock
@@ -296,22 +296,22 @@ is what the top sees at the boundary.
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``clk``, 115 port registers
+   * - ``clk``, 118 port registers
      - 47.05 ps
-     - 41.7
-     - 29.5
-     - 22.7
-   * - ``hclk``, 116 port registers
+     - 43.4
+     - 32.1
+     - 25.9
+   * - ``hclk``, 115 port registers
      - 125 ps
-     - 15.7
-     - 12.1
-     - 10.1
+     - 12.2
+     - 9.6
+     - 8.2
 
 The project's clock report (``scripts/clock_report.py``) gives the late
 arrival instead, with the eight memory clock pins among the sinks of
 ``clk``, and the slews.
 
-.. list-table:: Late insertion and clock slew, clock report, run 19
+.. list-table:: Late insertion and clock slew, clock report, run 23
    :header-rows: 1
 
    * - Clock
@@ -323,45 +323,45 @@ arrival instead, with the eight memory clock pins among the sinks of
      - Memory clock pin slew (ps)
    * - ``clk``
      - SS
-     - 9,969
-     - 422.6 / 484.6 / 559.8
-     - 137.2
-     - 51.7
-     - 28.5
+     - 10,593
+     - 402.4 / 460.8 / 556.1
+     - 153.7
+     - 75.4
+     - 21.2
    * - ``clk``
      - TT
-     - 9,969
-     - 321.9 / 366.0 / 421.1
-     - 99.1
-     - 44.3
-     - 20.4
+     - 10,593
+     - 305.6 / 348.2 / 415.2
+     - 109.6
+     - 71.7
+     - 16.3
    * - ``clk``
      - FF
-     - 9,969
-     - 263.3 / 296.7 / 340.7
-     - 77.4
-     - 40.7
-     - 16.3
+     - 10,593
+     - 246.9 / 282.5 / 335.0
+     - 88.1
+     - 70.1
+     - 13.9
    * - ``hclk``
      - SS
      - 200
-     - 179.8 / 197.9 / 212.9
-     - 33.1
-     - 33.2
+     - 182.6 / 196.6 / 209.2
+     - 26.6
+     - 22.6
      -
    * - ``hclk``
      - TT
      - 200
-     - 134.9 / 148.0 / 159.8
-     - 25.0
-     - 24.2
+     - 135.6 / 146.0 / 155.9
+     - 20.3
+     - 18.8
      -
    * - ``hclk``
      - FF
      - 200
-     - 108.8 / 116.0 / 127.0
-     - 18.2
-     - 19.7
+     - 108.5 / 114.6 / 119.3
+     - 10.8
+     - 17.2
      -
 
 Resets
@@ -411,7 +411,7 @@ the block's mean register arrival. An input budget is the latest time
 after that edge at which the input settles, and an output budget is the
 time that the top's path from the pin to its capture register may take.
 Every minimum is 0, so an input may change as early as the edge, and an
-output changes no earlier than the edge. The slack columns give what run 19 left inside the block at
+output changes no earlier than the edge. The slack columns give what run 23 left inside the block at
 each interface: setup at SS and hold at FF, from sign-off's timing check.
 
 .. list-table::
@@ -420,43 +420,43 @@ each interface: setup at SS and hold at FF, from sign-off's timing check.
    * - Interface
      - Clock
      - Budget, ``func`` (ps)
-     - Run 19 setup slack, SS (ps)
-     - Run 19 hold slack, FF (ps)
+     - Run 23 setup slack, SS (ps)
+     - Run 23 hold slack, FF (ps)
    * - sample stream inputs
      - ``clk``
      - 375
-     - +261.2 (``s_axis_tvalid``)
-     - +3.9 (``s_axis_tdata[1]``)
+     - +253.3 (``s_axis_tvalid``)
+     - +15.6 (``s_axis_tdata[0]``)
    * - ``s_axis_tready``
      - ``clk``
      - 375
-     - +237.0
-     - +50.3
+     - +221.3
+     - +64.4
    * - ``m_axis_tready``
      - ``clk``
      - 425
-     - +28.3
-     - +27.1
+     - +54.7
+     - +30.0
    * - LLR stream outputs
      - ``clk``
      - 425
-     - +137.1 (``m_axis_tvalid``)
-     - +38.3 (``m_axis_tdata[29]``)
+     - +67.5 (``m_axis_tvalid``)
+     - +28.6 (``m_axis_tuser[5]``)
    * - AHB-Lite inputs
      - ``hclk``
      - 1,250
-     - +413.2 (``haddr[4]``)
-     - +11.7 (``haddr[4]``)
+     - +525.5 (``haddr[4]``)
+     - +8.9 (``haddr[4]``)
    * - AHB-Lite outputs
      - ``hclk``
      - 1,250
-     - +904.6 (``hresp``)
-     - +44.5 (``hrdata[4]``)
+     - +920.8 (``hrdata[27]``)
+     - +49.9 (``hrdata[4]``)
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk``
      - 376.4 (40% of the period)
-     - +260.5 (``scan_in[12]``)
-     - +2.5 (``scan_in[9]``)
+     - +274.0 (``scan_in[5]``)
+     - +5.6 (``scan_in[3]``)
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``hclk``
      - 376.4
@@ -465,14 +465,14 @@ each interface: setup at SS and hold at FF, from sign-off's timing check.
    * - ``rst_n``, ``hresetn``
      - none
      - 941 to the registers
-     - +856.8 (``rst_n``)
+     - +872.1 (``rst_n``)
      -
 
 ``m_axis_tready`` drives the output registers' enables directly, and has
-only 28.3 ps to spare within its 425 ps in run 19. In ``shift`` every
+only 54.7 ps to spare within its 425 ps in run 23. In ``shift`` every
 port has 2.0 ns in and out on its own clock (chain 15 and the AHB-Lite
-ports on ``hclk``, the rest on ``clk``). Run 19 left +2,088.2 ps on the
-inputs and +2,476.3 ps on the outputs at SS, and +2.5 ps and +38.3 ps of
+ports on ``hclk``, the rest on ``clk``). Run 23 left +2,200.5 ps on the
+inputs and +2,476.2 ps on the outputs at SS, and +5.6 ps and +28.6 ps of
 hold at FF. ``test_mode`` and ``scan_en`` are held at 0 in ``func``.
 
 The constraints (``constraints/func.sdc``, ``constraints/shift.sdc``) find
@@ -489,35 +489,35 @@ flop is on a chain except the seven flops of the two reset synchronizers.
 ``scan_en`` is also the test enable of every clock gate, so every gated
 clock runs while it is high, and ``scan_out`` is 0 while it is low.
 
-.. list-table:: Chains, run 19
+.. list-table:: Chains, run 23
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
-   * - 0 to 10
+   * - 0 to 4
      - ``clk``
-     - 664
-   * - 11 to 14
+     - 706
+   * - 5 to 14
      - ``clk``
-     - 663
+     - 705
    * - 15
      - ``hclk``
      - 198
 
-The chains hold 10,154 flops, so a load takes 664 shift cycles. They are
+The chains hold 10,778 flops, so a load takes 706 shift cycles. They are
 stitched by placement and put in clock-leaf order after the clock tree,
 so the order of flops in a chain differs from run to run. The flow writes
 each chain's clock, length, first and last flop to ``scan_chains.txt`` in
 its reports, which the test program takes from the delivered run. The
 project's scan shift simulation (``make check_scan``) shifts through every
-chain of the final netlist, and passed on run 19. Only the shift mode is
+chain of the final netlist, and passed on run 23. Only the shift mode is
 specified and timed.
 
 Power
 -----
 
-Power comes from sign-off's ``power`` check on run 19: the workload run of
+Power comes from sign-off's ``power`` check on run 23: the workload run of
 the testbench (eight and more back-to-back 512-symbol bursts at 941 ps,
 25.26 us) on the final netlist with extracted parasitics, at TT.
 
@@ -525,23 +525,23 @@ the testbench (eight and more back-to-back 512-symbol bursts at 941 ps,
    :header-rows: 1
 
    * - Group
-     - Run 19 (mW)
+     - Run 23 (mW)
    * - clock network
-     - 7.88
+     - 8.33
    * - registers
-     - 9.37
+     - 11.32
    * - combinational cells
-     - 25.00
+     - 25.09
    * - memories (estimate)
      - 42.96
    * - total, one instance
-     - 85.21
+     - 87.70
    * - of which leakage
-     - 1.22
+     - 1.24
    * - sixteen instances
-     - 1,363
+     - 1,403
 
-The workload takes 2,153 nJ per instance. The memories' figure holds the
+The workload takes 2,215 nJ per instance. The memories' figure holds the
 specification's 3 mW per 256x128, 2 mW per 256x64 and 1 mW for the 128x64
 at full access rate.
 
@@ -560,7 +560,9 @@ The following figures rest on estimates or on a run that is not signed off:
 - The IR drop is static, with ideal supplies on the M9 pins.
 - The clock insertion assumes a BUFx2_ASAP7_75t_L driving each clock pin.
   The top's own driver and wire change the first stage.
-- Run 19 meets setup at SS (+0.089 ps) and meets hold at FF (+2.5 ps). It
-  has 66 pins over the slew limit at SS (350.7 ps at worst).
+- Run 23 meets setup at SS (+0.031 ps) and misses hold at FF by 8.7 ps at
+  ``u_acs.gen_direction[0].gen_half[0].metric[1][40]$_DFF_P_/D``. It has 0
+  pins over the slew limit at SS (300.3 ps at worst), and one register
+  clock pin at 72.2 ps against the clock slew limit of 60 ps at TT.
 - The DRC deck ran on 79 of the die's 391 windows, with the memories as
   black boxes.

@@ -266,6 +266,17 @@ placer reports, macros included.
      - 0 (router); 0 deck markers
      - 100,168
      - 
+   * - 23 (r23)
+     - 40b00a6
+     - ``make signoff`` from a clean clone of 9956ca4: unit registers of 24 sinks or more copied by location after global placement (624 copies of 101 registers), ``scan_en`` timed from ``hclk`` alone in the flow, the fix plan's setup guard at every endpoint; hold at FF and one clock pin missed
+     - GDS; sign-off in both modes at SS, TT and FF: SIGNOFF OPEN with the record
+     - +0.03 (sign-off, SS)
+     - 0
+     - -8.68 (sign-off, FF)
+     - none
+     - 0 (router); 0 deck markers
+     - 103,336
+     - 21,849
 
 Runs 5 to 10 give the flow's own timing with propagated clocks, estimated
 parasitics and ``scan_en`` free, as the records say. Runs 11 and 11g give
@@ -322,6 +333,11 @@ Records:
   at the global route that closed the slew miss, the clock wire buffer
   floor whose earlier capture clock lost setup, the clock path swaps
   tried on run 21's ECO database, and run 22 as far as it went.
+- ``r23_clone_run.rst``: run 23, the register copies after global
+  placement, the flow's scan enable on one clock, the hold miss at the ACS
+  metric registers and the clock wire that causes it.
+- ``r23_register_clones.rst``: every register copied in run 23, with its
+  sinks and slack before and after, and the RTL copies.
 
 RTL freeze
 ----------

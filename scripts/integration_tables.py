@@ -491,7 +491,7 @@ def rewrite(doc, run, data):
     # captions
     number = run.number
     text = re.sub(r"(\.\. list-table:: .*?), run \d+", rf"\1, run {number}", text)
-    text = text.replace("Block's worst drop, run 15", f"Block's worst drop, run {number}")
+    text = re.sub(r"Block's worst drop, run \d+", f"Block's worst drop, run {number}", text)
     return text, number
 
 

@@ -1,44 +1,40 @@
 # Gooding-MUD
 
-**Run 22 gave SIGNOFF PASS** (`make signoff` from run 19's placement at commit 696f33a, moved to a51bef7 during its global route and to 90ac328, the empty pending list, before its sign-off; `runs/r21_split_run.rst`): setup at SS +0.036 ps, hold +2.25 ps at FF, no slew pin over 320 ps (worst 299.5 ps), clock slew 45.6 ps at TT, port skew 46.8 ps (47.05 allowed), IR drop 1.15%, 85.20 mW. Its own checks were stopped after reset, register fanout and SLVT share had passed; scan shift, register clones, the clock report and the stage table, the hand-off and `signoff run --record` have not run on it, so the issue of closure stays open until they do. Run 19 is the latest run whose sign-off is recorded (`runs/signoff.csv`): SIGNOFF OPEN, with one miss in `signoff/pending`, slew on three high-fanout select nets (66 pins over the Liberty's 320 ps at SS, worst 350.7 ps). Run 21 closed that miss at its cause: the global route's estimate reads nets of many loads low, so the flow now splits every signal net over 64 loads by location at the end of the global route and repairs slew again (`flow/grt_slew_repair.tcl`, design review R26), and no pin was over 320 ps at any corner (worst 315.7 ps at SS). Run 21 lost setup instead: -23.8 ps at SS on 18 reads of an ACS store into the LLR first stage, whose capture clock came 33 ps earlier than in run 19, 12 ps of it from a size floor on the clock wire buffers that is now off (design review R27, `runs/r21_split_run.rst`).
-
-Run 19 is `make signoff NUM_CORES=12` from a clean clone of 886dea6, moved to commit 1bdd128 after placement, with the records in `runs/r19_clock_slew_run.rst`. With the pending list, `signoff run --record` on it gives SIGNOFF OPEN: 27 checks pass, setup at SS (+0.09 ps), hold (+2.5 ps at FF), clocks (clock slew 45.4 ps at TT, port skew 41.7 ps at SS), static IR drop (VDD 1.15%, VSS 1.10%), DRC, LVS and power among them, and only electrical is open, on the pending row. The own checks pass except the clock report, which holds every pin of the tree to 60 ps at every corner: 3 pins are over at SS (worst 67.3 ps), inputs of wire buffers on the LLR gate's wires across a memory.
-
-Release 1.0 is commit 35b34bb (tag `v1.0`), with run 16: a clean `make signoff` of commit 525083e at 12 threads, finished with commit 07a42e1. `signoff run --release` on it gave SIGNOFF FAIL (25 checks pass; slack, clocks and electrical fail, since the release bars allow no open item), with hold at FF -3.5 ps at one endpoint and 5 slew pins at 320.2 ps at SS besides the clock slew. Run 17 closed the hold and slew misses and run 19 the clock slew, but run 19 missed slew on three other nets.
-
 Gooding-MUD is a soft-output joint detector for two QPSK users that share one satellite return carrier. It runs max-log forward-backward detection on the 16-state joint trellis of the two users, each with one symbol of ISI memory, and emits four 8-bit LLRs per symbol. It is built as a flat ASAP7 hard macro, `gooding_mud`, for 941 ps (1.0625 GHz) at the slow corner, with eight SRAM macros. Sixteen copies sit on the demodulator die.
 
-![Routed layout](runs/r19_layout.png)
+The latest layout is run 23, `make signoff NUM_CORES=12` from a clean clone of commit 9956ca4 (`runs/r23_clone_run.rst`). It is not signed off. `signoff run --record` on it gives SIGNOFF OPEN: 26 checks pass, and two misses stand in `signoff/pending`, hold at FF (-8.68 ps at 8 ACS metric registers) and the clock slew at one register clock pin (72.17 ps at TT, 60 ps allowed). Setup at SS is met by +0.03 ps. Release 1.0 is commit 35b34bb (tag `v1.0`), with run 16.
 
-Run 19 after detailed routing (`scripts/routed_picture.py`): memories in black with their names, flops coloured by unit (BMU blue, ACS red, LLR green, intake orange, control purple) and the clock tree in black.
+![Routed layout](runs/r23_layout.png)
+
+Run 23 after detailed routing (`scripts/routed_picture.py`): memories in black with their names, flops coloured by unit (BMU blue, ACS red, LLR green, intake orange, control purple) and the clock tree in black.
 
 ## Targets
 
-Figures are sign-off's on run 19 (clean clone of 886dea6, moved to commit 1bdd128 after placement) unless the row says otherwise (records in `runs/`).
+Figures are sign-off's on run 23 (`make signoff` from a clean clone of 9956ca4, records in `runs/`) unless the row names an own check.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured on run 23 | Check |
 |---|---|---|---|
-| throughput, 512-symbol bursts | at most 4.1 cycles per step | 4.0156 | run 19, 1bdd128 |
-| testbench against the model | bit for bit | bench check 16 of 16 items pass, gate-level simulation 24 of 24 | run 19, 1bdd128 |
-| mutants, coverage | the specification's bars | pass | run 19, 1bdd128 |
-| setup at SS, func, routed | not negative | +0.09 ps (TT +161.7, FF +234.6; shift +663.0); run 21: -23.8 ps on 18 endpoints of the LLR first stage (R27) | run 19, 1bdd128; run 21, 08026e9 |
-| hold | not negative | +2.5 ps at FF (SS +5.9, TT +7.0); run 17: +1.0 ps at FF | run 19, 1bdd128 |
-| electrical | Liberty and SDC limits | slew: 66 pins over at SS, worst 350.7 ps (320 allowed), 44 at TT, 100 at FF (380.6 ps), on three select nets, pending; capacitance and port buffers pass; run 21, with the split at the global route: no pin over at any corner, worst 315.7 ps at SS | run 19, 1bdd128; run 21, 08026e9 |
-| clock slew | 60 ps at the register clock pins at TT | 45.4 ps, no pin over; runs 16 to 18: 72.0 ps on 9 pins | run 19, 1bdd128 |
-| port skew | 5% of the period for `clk` | 41.7 ps at SS (47.05 allowed); run 17: 33.4 ps | run 19, 1bdd128 |
-| clock latency, skew at SS | reported | 453.1 ps, 127.5 ps | run 19, 1bdd128 |
-| static IR drop | at most 3% per rail | VDD 1.15%, VSS 1.10% | run 19, 1bdd128 |
-| DRC, LVS, routing, supply grid | no violation | pass, 0 markers | run 19, 1bdd128 |
-| die area | at most 36,550 um2 | 36,549 um2 (225.99 x 161.73 um) | run 19, 1bdd128 |
-| power | from the workload | 85.21 mW (clock 7.88, memories 42.96, leakage 1.22); run 17: 85.68 mW, clock 8.46 | run 19, 1bdd128 |
-| stage slack (R8) | pipeline stages within 120 ps, each meeting setup | spread 72.8 ps, from `bmu_stage4` (+0.1 ps) to `bmu_stage1` (+72.9 ps); every stage meets setup | `scripts/stage_slack.py`, run 19 |
-| clock tree pins | every pin within 60 ps at every corner | fails: 3 pins over at SS, worst 67.3 ps (wire buffer inputs); registers 51.7 ps, memories 28.5 ps at SS (run 17: 29 pins, registers 79.0 ps); run 21: 5 pins, worst 97.2 ps, on long clock wires that its global route put on M2 and M3 | `scripts/clock_report.py`, runs 19 and 21 |
-| cells | about 48,000 | 100,035 placed and routed, cell area 13,293 um2 plus 8,086 um2 of memories, 59.5% | run 19, 1bdd128 |
-| SLVT share | at most 32% of cells | 9.32% | `make check_vt`, run 19 |
-| register fanout | at most 24 sinks | 18 | `make check_fanout`, run 19 |
-| register clones | listed with fanout and slack | none cloned by the flow from placement to the final layout; the RTL copies in `runs/r15_register_clones.rst`, with run 17's figures after | `scripts/register_clones.py`, run 19 |
-| scan chains, four-state reset | each chain shifts; no unknown control output | 16 chains, 10,154 flops; pass | own checks, run 19 |
-| `make test` | passes in CI | 14.6 min at 8 threads, clean clone of ae9ad93 with an empty home | ae9ad93 |
+| throughput, 512-symbol bursts | at most 4.1 cycles per step | 4.0156 | bench |
+| testbench against the model | bit for bit | bench 16 of 16 items pass, gate-level simulation 24 of 24 | bench, gatesim |
+| mutants, coverage | the specification's bars | pass | mutants, coverage |
+| setup at SS, func, routed | not negative | +0.03 ps (TT +163.6, FF +220.9; shift +657.3) | slack |
+| hold | not negative | fails at FF: -8.68 ps at 8 ACS metric registers, pending (SS +8.9, TT +2.2) | slack |
+| electrical | Liberty and SDC limits | no pin over, worst slew 303.5 ps at FF (320 allowed); capacitance and port buffers pass | electrical |
+| clock slew | 60 ps at the register clock pins at TT | fails: 72.17 ps at one pin of 10,785, pending | clocks |
+| port skew | 5% of the period for `clk` | 43.4 ps at SS (47.05 allowed) | clocks |
+| clock latency, skew at SS | reported | 430.5 ps, 141.4 ps | clocks |
+| static IR drop | at most 3% per rail | VDD 1.15%, VSS 1.04% | ir |
+| DRC, LVS, routing, supply grid | no violation | pass, 0 markers | drc, lvs, routing, grid |
+| die area | at most 36,550 um2 | 36,549 um2 (225.99 x 161.73 um) | size |
+| power | from the workload | 87.70 mW (clock 8.33, memories 42.96, leakage 1.24) | power |
+| stage slack (R8) | pipeline stages within 120 ps, each meeting setup | spread 73.2 ps, from `bmu_stage4` (0.0 ps) to `bmu_stage1` (+73.3 ps); every stage meets setup | `scripts/stage_slack.py` |
+| clock tree pins | every pin within 60 ps at every corner | fails: 11 pins over at SS, worst 134.5 ps at a wire buffer input; registers 71.7 ps at TT, memories 16.3 ps; pending | `scripts/clock_report.py` |
+| cells | about 48,000 | 103,336 placed and routed, cell area 13,763 um2 plus 8,086 um2 of memories, 60.8% | size |
+| SLVT share | at most 32% of cells | 9.67% | `make check_vt` |
+| register fanout | at most 24 sinks, through buffers and inverters | 24 (`u_bmu.u_builder.build_point_stage1[3]`), after placement | `make check_fanout` |
+| register clones | listed with fanout and slack | 624 copies of 101 registers made after global placement, none over 24 sinks in the final layout; two clock gates cloned by the tree builder (`runs/r23_register_clones.rst`) | `scripts/register_clones.py` |
+| scan chains, four-state reset | each chain shifts; no unknown control output | 16 chains, 10,778 flops; pass | own checks |
+| `make test` | passes in CI | 20.2 min at 8 threads, clean clone of 88ffb38 with an empty home, beside run 23's hand-off and sign-off record | `.ci/run` |
 
 ## Tools
 
@@ -53,12 +49,12 @@ with pytest.
 | Command | What it does |
 |---|---|
 | `make test` | the test command, about 20 minutes at 8 threads from a clean clone: all pytest tests, `signoff --only lock,design,bench,mutants,coverage`, the four-state reset check, the flow through global placement with its checks, and `signoff --early` on the placed database |
-| `make signoff` | every flow stage to the GDS, with the split of signal nets over 64 loads at the end of the global route (`flow/grt_slew_repair.tcl`) and the ECO stages of `make eco` after detailed routing (threshold-voltage swaps for setup; the fix stage: slew drivers to faster twins, hold buffers of the same outline, clock drivers of pins over 60 ps to SLVT, and capture and launch clock buffers of failing setup endpoints swapped for a later capture or an earlier launch, wires kept; a second round of setup swaps), then `signoff run`, the own checks and `make handoff` |
+| `make signoff` | every flow stage to the GDS, with copies of the BMU, ACS and LLR registers that reach 24 sinks or more through buffers and inverters, made by location after global placement (`flow/register_clone.tcl`), the split of signal nets over 64 loads at the end of the global route (`flow/grt_slew_repair.tcl`) and the ECO stages of `make eco` after detailed routing (threshold-voltage swaps for setup; the fix stage: slew drivers to faster twins, hold buffers of the same outline, clock drivers of pins over 60 ps to SLVT, and capture and launch clock buffers of failing setup endpoints swapped for a later capture or an earlier launch, wires kept; a second round of setup swaps), then `signoff run`, the own checks and `make handoff` |
 | `make handoff` | the hand-off views of the final database, read back (below) |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco`, `final` | flow stages, in `build/flow/` |
 | `make check_reset`, `check_scan`, `check_vt`, `check_fanout` | own checks of what `signoff` does not measure |
 | `make timing_report STAGE=...`, `clock_spread STAGE=4_cts`, `hold_step` | setup by pipeline stage of a stage's database; spread of the register clock arrivals under a global route; the hold step from the global route's estimate to extraction |
-| `scripts/clock_report.py`, `stage_slack.py`, `register_clones.py`, `layout_regions.py` | clock insertion, skew and the slew of every pin of the tree at every corner and mode; worst slack by BMU and LLR stage; registers cloned by repair; clock wire and power by gate group, and cell and wire density by region |
+| `scripts/clock_report.py`, `stage_slack.py`, `register_clones.py`, `layout_regions.py` | clock insertion, skew and the slew of every pin of the tree at every corner and mode; worst slack by BMU and LLR stage; registers copied after global placement or cloned by a later repair, with sinks and slack; clock wire and power by gate group, and cell and wire density by region |
 
 `build/` holds every generated file and is not part of the repository.
 
