@@ -149,7 +149,10 @@ The four-state reset check passed. The clock report's 11 pins at SS are
 ``wire14182/A`` (134.5 ps), seven leaf buffer inputs on one first-level net
 of ``u_bmu.u_user_terms.u_user_b_gate`` (66.4 to 110.4 ps), ``wire14073/A``
 (98.4 ps) and ``energy_view_stage3[79]/CLK`` (75.4 ps). The register copies
-are in ``r23_register_clones.rst``.
+are in ``r23_register_clones.rst``. ``make handoff`` then wrote every view
+and every read-back passed: 225 of 225 pins routed in the small top level,
+the SS model within 0.00 ps of flat timing at all 94 stream port figures,
+and the func SDC read alone at +0.03 ps of setup.
 
 Trial not in the flow
 ---------------------
