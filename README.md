@@ -2,7 +2,7 @@
 
 Gooding-MUD is a soft-output joint detector for two QPSK users that share one satellite return carrier. It runs max-log forward-backward detection on the 16-state joint trellis of the two users, each with one symbol of ISI memory, and emits four 8-bit LLRs per symbol. It is built as a flat ASAP7 hard macro, `gooding_mud`, for 941 ps (1.0625 GHz) at the slow corner, with eight SRAM macros. Sixteen copies sit on the demodulator die.
 
-The latest layout is run 23, `make signoff NUM_CORES=12` from a clean clone of commit 9956ca4 (`runs/r23_clone_run.rst`). It is not signed off. `signoff run --record` on it gives SIGNOFF OPEN: 26 checks pass, and two misses stand in `signoff/pending`, hold at FF (-8.68 ps at 8 ACS metric registers) and the clock slew at one register clock pin (72.17 ps at TT, 60 ps allowed). Setup at SS is met by +0.03 ps. Release 1.0 is commit 35b34bb (tag `v1.0`), with run 16.
+The latest layout is run 23, `make signoff NUM_CORES=12` from a clean clone of commit 9956ca4 (`runs/r23_clone_run.rst`). It is not signed off. `signoff run --record` on it gives SIGNOFF OPEN: 26 checks pass, and two misses stand in `signoff/pending`, hold at FF (-8.68 ps at 8 ACS metric registers) and the clock slew at one register clock pin (72.17 ps at TT, 60 ps allowed). Setup at SS is met by +0.03 ps. Of the own checks only the clock report fails, on 11 pins of the tree over 60 ps (pending as well). The later commits change the ECO guard's slack unit, which gives the same fix plan on run 23's database, the clone listing's layout and the documents. Release 1.0 is commit 35b34bb (tag `v1.0`), with run 16.
 
 ![Routed layout](runs/r23_layout.png)
 
