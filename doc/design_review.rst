@@ -206,8 +206,8 @@ Findings from the sign-off runs
        ECO. The own check compares the global placement before the copies
        with the final layout, so that it sees the clones of every later
        stage.
-     - the clone record of every whole run (run 24:
-       ``runs/r24_register_clones.rst``)
+     - the clone record of every whole run (run 25:
+       ``runs/r25_register_clones.rst``)
    * - R20
      - Run 12's static drop is 2.57% on ``VSS`` (18.0 mV at
        ``clkbuf_leaf_25_clk``, at (63.3, 117.2) um) and 1.15% on ``VDD``
@@ -350,7 +350,7 @@ Findings from the sign-off runs
        route (R30) took the stage's capture 8.5 ps earlier on run 23's
        global route (-36.2 to -44.6 ps there), and the setup repair that
        follows them left the estimate's worst endpoint at -0.11 ps.
-     - sign-off's slack check; ``scripts/stage_slack.py`` (run 24: the
+     - sign-off's slack check; ``scripts/stage_slack.py`` (run 25: the
        LLR first stage at +8.6 ps)
    * - R28
      - The register fanout check counted the pins on a register's own
@@ -370,7 +370,7 @@ Findings from the sign-off runs
        one scan input to each. The clone record lists every copy.
      - ``tests/test_register_fanout.py`` (a register behind one buffer or
        inverter into 30 loads fails); the register fanout and register
-       clone checks of every whole run (run 24: 624 copies of 101
+       clone checks of every whole run (run 25: 624 copies of 101
        registers, worst 24 sinks after placement, none over 24 in the
        final layout)
    * - R29
@@ -389,7 +389,7 @@ Findings from the sign-off runs
        further (``flow/eco_common.tcl``).
      - ``tests/test_eco_setup_guard.py`` (a swap that takes a register
        endpoint under 0 ps behind a worse port path is refused); the
-       worst flow endpoint at the global route of runs 23 and 24 is a
+       worst flow endpoint at the global route of runs 23 to 25 is a
        functional one (-42.1 ps, ACS metric to ``candidate_stage1``)
    * - R30
      - The clock wire buffers that the hook after the tree puts on wires
@@ -414,7 +414,7 @@ Findings from the sign-off runs
        register root, which the estimate reads at 61.2 ps and routing at
        47.5 ps.
      - sign-off's slack and clock checks and the own clock report on run
-       24: hold at FF +0.48 ps, clock slew at TT 41.0 ps, every tree pin
+       25: hold at FF +0.48 ps, clock slew at TT 41.0 ps, every tree pin
        within 54.5 ps at SS
    * - R31
      - An ECO that adds cells on the routed database and routes their nets

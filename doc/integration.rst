@@ -10,10 +10,9 @@ power and test each instance. The function and the registers are in the
 specification and the interface manual.
 
 Figures measured on a layout name the run that made them. They come from
-run 24 (commit c52d9a7 from the detailed route on, on run 23's global
-route of a clean clone of 9956ca4), a ``make signoff`` from run 23's
-global route. Every table of measured figures is renewed from the run that
-is handed over, by ``scripts/integration_tables.py``.
+run 25 (a clean clone of commit 5e6e679), the latest whole ``make
+signoff``. Every table of measured figures is renewed from the run that is
+handed over, by ``scripts/integration_tables.py``.
 
 Outline and orientation
 -----------------------
@@ -54,7 +53,7 @@ outline and 24 nm wide, one per track. West and east pins are on M4,
 south and north pins on M5. ``flow/pins.tcl`` spreads each edge's pins
 evenly over a span kept clear of the memories, so the positions are the
 same in every run. The coordinates below are pin centres along the edge,
-from run 24's final database.
+from run 25's final database.
 
 .. list-table::
    :header-rows: 1
@@ -190,14 +189,14 @@ IR drop
 
 The static IR-drop limit of 3% per rail covers the block and the top
 together, since their drops add. The block's own drop, from sign-off's
-``ir`` check of run 24 at TT (0.7 V) with the workload's 87.75 mW and the
+``ir`` check of run 25 at TT (0.7 V) with the workload's 87.75 mW and the
 memories at the specification's 3, 2 and 1 mW, leaves the top the rest.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's worst drop, run 24
+     - Block's worst drop, run 25
      - Where
      - Left for the top
    * - ``VDD``
@@ -228,11 +227,11 @@ registers. For timing across the block boundary, the top therefore
 balances the clock at the block's pin so that this mean arrival lines up
 with the top's own registers. The table gives the insertion from the pin
 to the register clock pins, each register taken midway between its early
-and late arrival, from sign-off's timing check of run 24 with extracted
+and late arrival, from sign-off's timing check of run 25 with extracted
 parasitics. It is the same in ``func`` and ``shift``. The clock ports
 are taken as driven by BUFx2_ASAP7_75t_L, like every input.
 
-.. list-table:: Insertion at the registers, sign-off, run 24
+.. list-table:: Insertion at the registers, sign-off, run 25
    :header-rows: 1
 
    * - Clock
@@ -288,7 +287,7 @@ are taken as driven by BUFx2_ASAP7_75t_L, like every input.
 The registers that drive or capture a port sit close to the mean, which
 is what the top sees at the boundary.
 
-.. list-table:: Port registers against the mean, sign-off, run 24, ``func``
+.. list-table:: Port registers against the mean, sign-off, run 25, ``func``
    :header-rows: 1
 
    * - Clock
@@ -311,7 +310,7 @@ The project's clock report (``scripts/clock_report.py``) gives the late
 arrival instead, with the eight memory clock pins among the sinks of
 ``clk``, and the slews.
 
-.. list-table:: Late insertion and clock slew, clock report, run 24
+.. list-table:: Late insertion and clock slew, clock report, run 25
    :header-rows: 1
 
    * - Clock
@@ -411,7 +410,7 @@ the block's mean register arrival. An input budget is the latest time
 after that edge at which the input settles, and an output budget is the
 time that the top's path from the pin to its capture register may take.
 Every minimum is 0, so an input may change as early as the edge, and an
-output changes no earlier than the edge. The slack columns give what run 24 left inside the block at
+output changes no earlier than the edge. The slack columns give what run 25 left inside the block at
 each interface: setup at SS and hold at FF, from sign-off's timing check.
 
 .. list-table::
@@ -420,8 +419,8 @@ each interface: setup at SS and hold at FF, from sign-off's timing check.
    * - Interface
      - Clock
      - Budget, ``func`` (ps)
-     - Run 24 setup slack, SS (ps)
-     - Run 24 hold slack, FF (ps)
+     - Run 25 setup slack, SS (ps)
+     - Run 25 hold slack, FF (ps)
    * - sample stream inputs
      - ``clk``
      - 375
@@ -469,9 +468,9 @@ each interface: setup at SS and hold at FF, from sign-off's timing check.
      -
 
 ``m_axis_tready`` drives the output registers' enables directly, and has
-only 58.4 ps to spare within its 425 ps in run 24. In ``shift`` every
+only 58.4 ps to spare within its 425 ps in run 25. In ``shift`` every
 port has 2.0 ns in and out on its own clock (chain 15 and the AHB-Lite
-ports on ``hclk``, the rest on ``clk``). Run 24 left +2,199.8 ps on the
+ports on ``hclk``, the rest on ``clk``). Run 25 left +2,199.8 ps on the
 inputs and +2,482.4 ps on the outputs at SS, and +3.3 ps and +30.2 ps of
 hold at FF. ``test_mode`` and ``scan_en`` are held at 0 in ``func``.
 
@@ -489,7 +488,7 @@ flop is on a chain except the seven flops of the two reset synchronizers.
 ``scan_en`` is also the test enable of every clock gate, so every gated
 clock runs while it is high, and ``scan_out`` is 0 while it is low.
 
-.. list-table:: Chains, run 24
+.. list-table:: Chains, run 25
    :header-rows: 1
 
    * - Chains
@@ -511,13 +510,13 @@ so the order of flops in a chain differs from run to run. The flow writes
 each chain's clock, length, first and last flop to ``scan_chains.txt`` in
 its reports, which the test program takes from the delivered run. The
 project's scan shift simulation (``make check_scan``) shifts through every
-chain of the final netlist, and passed on run 24. Only the shift mode is
+chain of the final netlist, and passed on run 25. Only the shift mode is
 specified and timed.
 
 Power
 -----
 
-Power comes from sign-off's ``power`` check on run 24: the workload run of
+Power comes from sign-off's ``power`` check on run 25: the workload run of
 the testbench (eight and more back-to-back 512-symbol bursts at 941 ps,
 25.26 us) on the final netlist with extracted parasitics, at TT.
 
@@ -525,7 +524,7 @@ the testbench (eight and more back-to-back 512-symbol bursts at 941 ps,
    :header-rows: 1
 
    * - Group
-     - Run 24 (mW)
+     - Run 25 (mW)
    * - clock network
      - 8.36
    * - registers
@@ -560,7 +559,7 @@ The following figures rest on estimates or on a run that is not signed off:
 - The IR drop is static, with ideal supplies on the M9 pins.
 - The clock insertion assumes a BUFx2_ASAP7_75t_L driving each clock pin.
   The top's own driver and wire change the first stage.
-- Run 24 meets setup at SS (+0.023 ps) and meets hold at FF (+0.5 ps). It
+- Run 25 meets setup at SS (+0.023 ps) and meets hold at FF (+0.5 ps). It
   has 0 pins over the slew limit at SS (300.1 ps at worst).
 - The DRC deck ran on 79 of the die's 391 windows, with the memories as
   black boxes.

@@ -288,6 +288,17 @@ placer reports, macros included.
      - 0 (router); 0 deck markers
      - 103,390
      - 21,856
+   * - 25 (r25)
+     - 40b00a6
+     - ``make signoff`` from a clean clone of 5e6e679, empty build folder, synthesis to hand-off in one call; every stage's metrics, the ECO lists and the final DEF equal run 24's
+     - GDS; sign-off in both modes at SS, TT and FF: SIGNOFF PASS with the record
+     - +0.02 (sign-off, SS)
+     - 0
+     - +0.48 (sign-off, FF)
+     - none
+     - 0 (router); 0 deck markers
+     - 103,390
+     - 21,856
 
 Runs 5 to 10 give the flow's own timing with propagated clocks, estimated
 parasitics and ``scan_en`` free, as the records say. Runs 11 and 11g give
@@ -352,8 +363,10 @@ Records:
 - ``r24_pre_route_run.rst``: run 24, the clock nets mended before the
   detailed route on run 23's global route, the routed ECO trial that was
   stopped, its sign-off and own checks.
-- ``r24_register_clones.rst``: every register copied in run 24, with its
-  sinks and slack before and after, and the RTL copies.
+- ``r25_clean_run.rst``: run 25, the whole flow from a clean clone of the
+  landed commit, the same layout as run 24, its sign-off and own checks.
+- ``r25_register_clones.rst``: every register copied in runs 24 and 25,
+  with its sinks and slack before and after, and the RTL copies.
 
 RTL freeze
 ----------

@@ -175,7 +175,7 @@ The clock report's worst pin is the input of ``grt_clock_split_2``, the
 view gate leaf's new buffer (54.5 ps at SS); the register pins reach 43.5
 ps and the memories 21.2 ps at SS, and the skew of ``clk`` at SS is
 154.9 ps (404.1 to 559.0 ps). The register copies are in
-``r24_register_clones.rst``. ``make handoff`` then wrote every view and
+``r25_register_clones.rst`` (the same table in run 25). ``make handoff`` then wrote every view and
 every read-back passed: 225 of 225 pins routed in the small top level, the
 SS model within 0.01 ps of flat timing at all 94 stream port figures, the
 func SDC read alone at +0.02 ps of setup and +12.00 ps of hold at SS, and

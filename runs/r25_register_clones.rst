@@ -1,9 +1,10 @@
-Run 24: registers cloned
+Run 25: registers cloned
 ========================
 
-Run 24 is ``make signoff`` at c52d9a7 on run 23's stages up to the global
-route (a clean clone of 9956ca4), so its copies are run 23's, and slack
-after is read on run 24's final database. Registers are
+Run 25 is ``make signoff`` from a clean clone of 5e6e679. Its final
+database is run 24's (the final DEF byte for byte), and
+``scripts/register_clones.py`` wrote the same listing and table on both
+runs, so this record holds for run 24 as well. Registers are
 copied in two places. Three groups are copied in the RTL for timing (commit
 40b00a6, from run 11g's reports), and ``(* keep *)`` keeps the copies apart
 in synthesis. After global placement the flow copies every register of the
@@ -18,7 +19,7 @@ RTL copies
    :header-rows: 1
 
    * - Register group
-     - Registers in run 24
+     - Registers in run 25
      - Sinks per register
      - Worst setup slack (ps)
    * - ``u_bmu.metric_dir_column[0]`` to ``[15]``, one per ACS source column

@@ -2,17 +2,17 @@
 
 Gooding-MUD is a soft-output joint detector for two QPSK users that share one satellite return carrier. It runs max-log forward-backward detection on the 16-state joint trellis of the two users, each with one symbol of ISI memory, and emits four 8-bit LLRs per symbol. It is built as a flat ASAP7 hard macro, `gooding_mud`, for 941 ps (1.0625 GHz) at the slow corner, with eight SRAM macros. Sixteen copies sit on the demodulator die.
 
-The latest layout is run 24 (`runs/r24_pre_route_run.rst`): `make signoff NUM_CORES=12` at commit c52d9a7 in a copy of run 23's clone and build folder, with every result from the detailed route on removed, so that run 23's stages up to the global route (a clean clone of 9956ca4) are kept and every later stage ran anew, up to the hand-off. It is not a whole run from a clean clone. `signoff run --record` on it gives SIGNOFF PASS (27 checks pass) with nothing pending, and every own check passes. Setup at SS is met by +0.02 ps and hold at FF by +0.48 ps. The clock nets that run 23 missed are mended before the detailed route (`flow/pre_drt.tcl`). The later commits share the routed ECO stages' procedures (both off), add an option to the integration tables' generator and renew the documents. Release 1.0 is commit 35b34bb (tag `v1.0`), with run 16.
+The latest layout is run 25 (`runs/r25_clean_run.rst`): `make signoff NUM_CORES=12` in a clean clone of commit 5e6e679 with an empty build folder, from synthesis to the hand-off views in one call. `signoff run --record` on it gives SIGNOFF PASS (27 checks pass) with nothing pending, and every own check and hand-off read-back passes. Setup at SS is met by +0.02 ps and hold at FF by +0.48 ps. Every stage's metrics and the final DEF equal those of run 24 at the same thread count (run 24 had kept run 23's stages up to the global route). Release 1.0 is commit 35b34bb (tag `v1.0`), with run 16.
 
-![Routed layout](runs/r24_layout.png)
+![Routed layout](runs/r25_layout.png)
 
-Run 24 after detailed routing (`scripts/routed_picture.py`): memories in black with their names, flops coloured by unit (BMU blue, ACS red, LLR green, intake orange, control purple) and the clock tree in black.
+Run 25 after detailed routing (`scripts/routed_picture.py`): memories in black with their names, flops coloured by unit (BMU blue, ACS red, LLR green, intake orange, control purple) and the clock tree in black.
 
 ## Targets
 
-Figures are sign-off's on run 24 (`make signoff` at c52d9a7 on run 23's global route, records in `runs/`) unless the row names an own check.
+Figures are sign-off's on run 25 (`make signoff` from a clean clone of 5e6e679, records in `runs/`) unless the row names an own check.
 
-| Target | Specification | Measured on run 24 | Check |
+| Target | Specification | Measured on run 25 | Check |
 |---|---|---|---|
 | throughput, 512-symbol bursts | at most 4.1 cycles per step | 4.0156 | bench |
 | testbench against the model | bit for bit | bench 16 of 16 items pass, gate-level simulation 24 of 24 | bench, gatesim |
@@ -32,7 +32,7 @@ Figures are sign-off's on run 24 (`make signoff` at c52d9a7 on run 23's global r
 | cells | about 48,000 | 103,390 placed and routed, cell area 13,771 um2 plus 8,086 um2 of memories, 60.9% | size |
 | SLVT share | at most 32% of cells | 9.80% | `make check_vt` |
 | register fanout | at most 24 sinks, through buffers and inverters | 24 (`u_bmu.u_builder.build_point_stage1[3]`), after placement | `make check_fanout` |
-| register clones | listed with fanout and slack | 624 copies of 101 registers made after global placement, none over 24 sinks in the final layout; two clock gates cloned by the tree builder (`runs/r24_register_clones.rst`) | `scripts/register_clones.py` |
+| register clones | listed with fanout and slack | 624 copies of 101 registers made after global placement, none over 24 sinks in the final layout; two clock gates cloned by the tree builder (`runs/r25_register_clones.rst`) | `scripts/register_clones.py` |
 | scan chains, four-state reset | each chain shifts; no unknown control output | 16 chains, 10,778 flops; pass | own checks |
 | `make test` | passes in CI | 20.8 min at 8 threads, clean clone of c2794fe with an empty home, beside run 24's hand-off | `.ci/run` |
 
@@ -76,7 +76,7 @@ Two ECO stages that add cells on the routed database and route their nets again 
 
 The abstract gives the block's size, its 225 signal pins on M4 (west and east edges) and M5 (north and south), VDD and VSS on the M9 straps, and obstructions over the whole block on M1 to M9, since the block's own mesh fills M8 and M9. It carries no antenna data. write_timing_model leaves the sign-off derates out, so the script times each input check again with the derates (late data against an early clock for setup, the reverse for hold) and the interface's driver, and each output's clock to output at every load of its table. The top level must not derate the model's checks again. The arcs that rest on the SRAMs use typical-only views, so they are estimates there. The integration notes are in `doc/integration.rst`.
 
-| Read-back check (`build/handoff/checks/`) | Result on run 24 |
+| Read-back check (`build/handoff/checks/`) | Result on run 25 |
 |---|---|
 | every port of the netlist has a LEF pin on its edge, supply pins on M9, obstructions on M1 to M9 (`scripts/handoff_pins.py`) | pass, 225 signal pins |
 | the LEF in a small top level, routed from the top's ports | 225 of 225 pins routed, no violation |
@@ -86,7 +86,7 @@ The abstract gives the block's size, its 225 signal pins on M4 (west and east ed
 | the GDS read by KLayout: one top cell `gooding_mud`, outline as the abstract's size, shapes on M1 to M9 (`scripts/handoff_gds_check.py`) | pass, 225.990 x 161.730 um, 187 cells |
 | each corner's model read alone by OpenSTA: the cell with a pin for every port of the netlist, and timing arcs (`scripts/handoff_liberty_check.tcl`) | SS, TT and FF pass, 225 ports, 307 arc sets each |
 
-Only the SS model is compared with flat timing; the TT and FF models are written, one corner a session, and read back, but not compared. In run 24 every read-back ran inside `make signoff` and passed. The views carry run 24's thin margins: setup at SS +0.02 ps and hold at FF +0.48 ps inside the block.
+Only the SS model is compared with flat timing; the TT and FF models are written, one corner a session, and read back, but not compared. In run 25 every read-back ran inside `make signoff` and passed. The views carry run 25's thin margins: setup at SS +0.02 ps and hold at FF +0.48 ps inside the block.
 
 ## Repository
 
