@@ -397,7 +397,8 @@ minutes (run 16's hand-off shared the machine), at 8 threads; and with the
 hook before the detailed route and the shared ECO procedures on commit
 f45fc64 in 24.8 minutes, on 3 cores beside run 24's detailed route, and
 with run 24's record and no pending list on commit c2794fe in 20.8
-minutes beside run 24's hand-off. On 734592d: 205 tests, design, bench and
+minutes beside run 24's hand-off, and with run 25's record on commit
+11082b0 in 21.2 minutes (274 tests), the machine otherwise idle. On 734592d: 205 tests, design, bench and
 mutants, the four-state reset check, the flow through global placement
 with its checks (die 225.99 x 161.73 um, utilization 55.94%, chains of 651
 or 652 flops and one of 198), and ``signoff --early`` (placement,

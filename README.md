@@ -34,7 +34,7 @@ Figures are sign-off's on run 25 (`make signoff` from a clean clone of 5e6e679, 
 | register fanout | at most 24 sinks, through buffers and inverters | 24 (`u_bmu.u_builder.build_point_stage1[3]`), after placement | `make check_fanout` |
 | register clones | listed with fanout and slack | 624 copies of 101 registers made after global placement, none over 24 sinks in the final layout; two clock gates cloned by the tree builder (`runs/r25_register_clones.rst`) | `scripts/register_clones.py` |
 | scan chains, four-state reset | each chain shifts; no unknown control output | 16 chains, 10,778 flops; pass | own checks |
-| `make test` | passes in CI | 20.8 min at 8 threads, clean clone of c2794fe with an empty home, beside run 24's hand-off | `.ci/run` |
+| `make test` | passes in CI | 21.2 min at 8 threads, clean clone of 11082b0 with an empty home (274 tests) | `.ci/run` |
 
 ## Tools
 
